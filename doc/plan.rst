@@ -1,0 +1,333 @@
+Galingale-MXU design plan
+=========================
+
+The MXU is the matrix-multiply sequencer and vector register file of one
+core's vector unit, built in ASAP7 for 900 MHz at the slow corner. It has two
+levels. The lane partition ``mxu_lane`` is hardened once and placed four times
+(``u_lane0`` to ``u_lane3``). The top ``mxu_top`` holds the spine logic, the two
+load return buffer SRAMs and the four lanes. The ports, micro-ops and ordering
+rules are in the interface note. This plan gives the inside: the lane bundles,
+the pipelines, the memories, the clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+* Micro-ops enter the sequencer queue. Loads take their tags at dispatch.
+  Stores and matrix operations turn into lane commands, which the sequencer
+  broadcasts to all lanes against per-lane credits.
+* Load lines enter at the south edge, pass the tag decode and the bypass
+  select, go either straight on or into the return buffer, pass the aligner,
+  and reach the lanes from the distribution register. Each lane writes its
+  quarter of the line into two banks.
+* For a matrix step every lane reads one A element group. The lane that holds
+  the step's B element group reads it a few steps ahead and sends it up. The
+  spine puts the B groups back in order and broadcasts each to all lanes.
+* Store reads go up from each lane into one FIFO a lane in the spine. A beat
+  leaves when all four quarters are there.
+
+Lane bundles
+------------
+
+Each lane has a down bundle (``dn_in``, 248 bits) and an up bundle
+(``up_out``, 200 bits) on its spine-side edge. The field order is that of
+``down_t`` and ``up_t`` in the package. An outer lane is reached through the
+feedthrough of the inner lane beside it: the top drives the inner lane's
+``fwd_in`` with the outer lane's down bundle, the inner lane's ``fwd_out``
+drives the outer lane's ``dn_in``, and the outer lane's ``up_out`` returns
+through the inner lane's ``bwd_in`` to ``bwd_out``. The outer lanes' ``fwd_in``
+and ``bwd_in`` are tied to 0. ``lane_id`` is tied to the lane's number.
+
+==============  ====  =========================================================
+field           bits  meaning
+==============  ====  =========================================================
+``cmd_valid``   1     a lane command, see below
+``cmd``         45    the command, the same word to all four lanes
+``ld_valid``    1     a load line quarter
+``ld_reg``      5     destination register
+``ld_line``     3     register line; the lane writes local EGs ``2L`` and ``2L+1``
+``ld_data``     128   local EG ``2L`` in bits 63:0 and ``2L+1`` in bits 127:64
+``b_valid``     1     a broadcast B element group, in step order
+``b_data``      64    the B element group
+==============  ====  =========================================================
+
+===============  ====  =========================================================
+field            bits  meaning
+===============  ====  =========================================================
+``ld_ready``     1     the load port takes lines; registered
+``cmd_credit``   1     one command finished and left the command queue
+``b_valid``      1     a B source read's data
+``b_seq``        3     its sequence number, from the command
+``b_data``       64    the element group
+``st_valid``     1     a store read's data
+``st_data``      128   local EGs ``2L`` (63:0) and ``2L+1`` (127:64)
+``wb_done``      1     one matrix result is written, in operation order
+===============  ====  =========================================================
+
+Every down and up field is registered on both sides of the boundary. The top
+keeps a registered copy of each lane's ``ld_ready``, so a lane that lowers
+``ld_ready`` may still receive two lines. It holds them in its two skid
+entries behind the port register.
+
+Lane commands
+~~~~~~~~~~~~~
+
+A command has up to three parts. The top never sets ``a_en`` and ``s_en``
+together.
+
+* A step (``a_en``): read local EG ``a_idx`` of ``a_reg``, pop the head of the
+  B queue, and add the four dot products into the accumulators. With
+  ``first``, the accumulators start from local EGs ``2 c_slot`` and
+  ``2 c_slot + 1`` of ``c_reg`` when ``acc`` is set, else from zero; those two
+  reads belong to the command. With ``last``, the accumulators are written back
+  to the same two local EGs once the step's sum is complete.
+* B source read (``b_en``): the lane whose ``lane_id`` equals ``b_lane`` reads
+  local EG ``b_idx`` of ``b_reg`` and sends it up with ``b_seq``. Other lanes
+  ignore this part.
+* Store read (``s_en``): read local EGs ``2 s_line`` and ``2 s_line + 1`` of
+  ``s_reg`` and send them up.
+
+The dot products of a step are, for ``r`` and ``c`` in 0 and 1,
+``sum over t of A.byte[4r+t] * B.byte[4c+t]`` with signed bytes. The
+accumulator for ``(r, c)`` is bits ``32c+31:32c`` of local EG ``2 c_slot + r``.
+
+A command leaves the queue, and ``cmd_credit`` pulses, once all of its reads
+have been granted. It waits while an A step finds the B queue empty, while a
+first step finds no free accumulator buffer, or while one of its reads hits a
+bank entry that a line in the load port register or skid is still to write.
+Two reads of one command in one bank take two cycles.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+* Port registers for the down bundle, gated by their valids.
+* Command queue of 8 slots, bypassed when empty, and B queue of 16 element
+  groups. The B queue never overflows because the sequencer runs B reads at
+  most 6 steps ahead of A steps and a lane holds at most 8 commands.
+* Four bank controllers. Each bank has a read arbiter over the A, B, store and
+  accumulator reads and a write arbiter over the load write and the
+  accumulator writeback. Both decide from registered state and drive the
+  macro's address and enable in the same cycle. In the base revision the load
+  write always wins.
+* A read of an entry in the cycle it is written takes the write data through a
+  bypass, because the macro's output is undefined then.
+* Operand register, then the MAC array in three stages: 16 signed 8 by 8
+  products, the four sums of four, and the 32-bit accumulate.
+* Two accumulator buffers, so that one operation's writeback overlaps the
+  next operation's steps. A writeback requests both banks at once and
+  ``wb_done`` pulses when both halves are written.
+* Up bundle registers, gated by their valids.
+
+Load port
+~~~~~~~~~
+
+The load port register and its two skid entries sit in ``mxu_lane_ldport``,
+and the bank write arbiters in ``mxu_lane_wrarb``. Both are kept as their own
+hierarchy through synthesis, with the write grant a port between them, so that
+the skid and ``ld_ready`` logic stay in the netlist although the base
+revision never lowers ``ld_ready``. The functional change of the second
+revision touches only ``mxu_lane_wrarb``.
+
+Sequencer
+---------
+
+The queue holds 8 micro-ops from dispatch until their completion is taken, and
+completes them in order. ``disp_ready`` is registered, low when the queue is
+full or fewer than 9 tags are free.
+
+Each entry keeps the register it writes with a mask of lines still to be
+written, the registers it reads, whether its reads are done, and whether it is
+done. A load's lines clear as they leave the distribution register, and a
+matrix operation's destination line clears when all four lanes have reported
+its writeback. A store's or matrix operation's reads are done when every lane
+has returned the credit of its last command.
+
+Two cursors walk the queue in order and build the commands. The A cursor
+takes matrix steps and store lines. The B cursor takes the B reads of matrix
+steps, at most 6 steps ahead of the A cursor and with at most 8 B reads
+between command and broadcast. A command goes out when all four lanes have a
+credit. A store line also needs one of the 8 store credits.
+
+Hazards
+~~~~~~~
+
+Reads wait for older writes of the same line. A read of line ``L`` of
+register ``v`` by any part of a command waits while an older entry writes
+``v`` and still has ``L`` in its mask. A matrix operation also waits at its
+first step until no older entry still writes its destination line, with or
+without ``acc``.
+
+Writes wait for older reads and writes of the same register. A load's lines
+may enter the lanes only while no older entry reads its register with reads
+not done, or writes it and is not done. This flag is computed for every entry
+each cycle and registered.
+
+Younger entries never hold older ones, so the queue drains in any case.
+
+Load path
+---------
+
+============  ===========================================================
+edge          action
+============  ===========================================================
+0             ``ld_*`` captured in the port register
+1             tag decode and bypass select; the line goes to the align
+              register or is written into the return buffer
+2             aligner output in the distribution register
+3             line in the lane port registers; the scoreboard marks it;
+              a chained matrix command leaves the sequencer
+4             bank write; the command in the lane command register
+5             chained read, from the bank
+============  ===========================================================
+
+A line goes straight on when the distribution stage can take it, its load may
+write, and either the load is aligned or the line is the next one of the
+oldest misaligned load in flight. Every other line is written into the return
+buffer at its tag's entry. The buffer is 64 entries of 512 bits in two
+``fakeram7_64x256``, bits 255:0 beside the west lanes and 511:256 beside the
+east lanes.
+
+A buffered line may leave when its load may write and, for a misaligned load,
+it is that load's next line and the load is the oldest misaligned one in
+flight. Its drain read then wins the single port. The drain is chosen one
+cycle ahead, and ``ld_ready`` is low for the cycle of the read, so the port
+register holds any line that arrives meanwhile.
+
+The aligner keeps the previous line of the oldest misaligned load in a hold
+register. Memory line 0 only fills the hold register, and memory line ``i``
+then gives register line ``i - 1``. Aligned lines pass with a zero shift.
+
+The distribution register holds when any lane's registered ``ld_ready`` is
+low. A line counts as written, for the scoreboard, when it leaves the
+distribution register. Tags of a load are freed when its last line has left.
+
+B broadcast and store collect
+-----------------------------
+
+The spine writes each returning B element group into an 8-entry reorder
+buffer at its ``b_seq``, and broadcasts the entries in sequence order, one a
+cycle, to all four lanes.
+
+Each lane's store data goes into its own 8-entry quarter FIFO. The sequencer
+spends one store credit for each store line command and gets it back when the
+beat leaves on ``st_``. A beat leaves when all four FIFOs hold an entry.
+
+Register ring node
+------------------
+
+The node's ring side registers each slot, answers, forwards and inserts as the
+interface note states. For an access it captures address, data and kind into
+hold registers, raises a request, and waits for the acknowledge from the
+``clk`` side through a two-flop synchronizer. The ``clk`` side synchronizes the
+request, does the access once, holds the answer in a register and raises the
+acknowledge. It clears the acknowledge and the answer only after it sees the
+request fall. The ring side takes the answer, lowers the request, and waits
+for the acknowledge to fall before it is idle again.
+
+The ``clk`` domain's internal reset is synchronized into the ring domain. While
+it is asserted the ring side answers with error code 1, and it abandons an
+access in flight: it lowers the request and answers with code 1 once the
+acknowledge is low.
+
+Resets
+------
+
+Each reset port goes through a two-flop synchronizer in its own domain.
+Synchronous resets need clock edges, so every clock gate opens while its
+domain's reset is asserted. The ``clk`` reset then runs through a registered
+tree, one stage in the spine and one at each lane, so that every ``clk``
+register enters and leaves reset within 6 cycles of the port.
+
+The minimum length of ``rst_n`` is 64 ``clk`` cycles and 4 ``ring_clk``
+cycles. The ``clk`` pipelines need only the tree's depth plus one cycle. The
+ring side needs its synchronizer of two ``ring_clk`` cycles to see the reset,
+and one more to abandon an access.
+
+Clocks
+------
+
+``clk`` runs at 900 MHz (1.111 ns) in functional mode and ``ring_clk`` at
+100 MHz, asynchronous. In scan shift mode both run at 10 ns. The only
+crossings are the ring handshake and the reset state, both through two-flop
+synchronizers, with the request and answer data held stable while they cross.
+
+The top tree starts at the ``clk`` pin over the spine's north end, runs down
+the spine and branches through the north strip to each lane's clock pin. The
+budgets at the slow corner with the 5% late derate are 25 ps for the driving
+cell, 240 ps from the top pin to a lane pin, and 250 ps inside the lane, so the
+latest register sees ``(25 + 240 + 250) x 1.05 = 541`` ps against the limit of
+595 ps. The lane's own skew is held to 40 ps. The top's registers and SRAM
+clocks are balanced to the lane registers, not to the lane pins.
+
+Clock gates are the wrapper ``mxu_icg`` around the kit's ICG cell, with its
+test enable on ``scan_en`` and its domain's reset ORed into the enable.
+
+Scan
+----
+
+Four chains in each lane, chains of at most 1,000 flip-flops at the top, and
+one chain for the ring domain. No chain crosses a clock domain or ends on a
+synchronizer's first stage. All chains are top ports, lane chains first.
+
+Sizes
+-----
+
+The sizes below are the plan's estimates and are replaced by the first
+synthesis.
+
+=================================  ======  =======================================
+unit                               cells   note
+=================================  ======  =======================================
+lane MAC array                     9,000   16 products of 8 by 8, three stages
+lane bank controllers, read select 6,000
+lane command and B queues          2,500   8 commands, 16 B groups
+lane port registers and skid       2,500   also the feedthrough buffers
+lane other                         2,000
+top sequencer and tag window       3,500
+top scoreboard                     1,500
+top load path                      5,000   port, align and distribution registers
+top buffer control                 1,500
+top store collect                  3,000   four 8-entry quarter FIFOs
+top broadcast, ring and resets     1,500
+=================================  ======  =======================================
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, about 328 by 164 um. From west to east it holds
+``u_lane0``, a 6 um channel, ``u_lane1``, the spine, ``u_lane2``, a 6 um channel
+and ``u_lane3``. The west lanes are placed R0 and the east lanes MY, so that
+every lane's bank column faces the spine. A north strip of about 10 um carries
+the lanes' clock, reset and scan and the dispatch wires from the west edge to
+the sequencer. The top routes over a lane only on M7.
+
+The lane's height follows its bank column, four banks of 33.6 um plus halos,
+about 150 um. Its width follows from 52% utilization of the synthesized cells
+plus the banks. The banks sit along the spine-side edge with their pins toward
+the spine and a pin channel of about 8 um, which holds the port registers,
+write steering and bank arbiters. The MAC array lies beyond the column, and
+read data crosses the banks on M5 and M6.
+
+The spine is about 80 um wide. The load and store pins sit on its south edge
+with the port registers, the aligner and the store collect behind them. The two
+buffer SRAMs are stacked in its middle, and the sequencer, scoreboard and ring
+node sit at its north end.
+
+Power
+-----
+
+The lane uses M1 and M2 rails with M5 and M6 straps, and its M6 straps are its
+supply pins. The top adds M5 and M6 straps in the spine, M7 straps over the
+whole die landing on the lanes' M6, and M8 and M9 for power only. The static
+drop limit of 3% is split as 1.0% in the lane and 2.0% at the top. The top is
+fed at bump sites on a 50 um pitch for each rail, with 16 um pads over the M9
+straps.
+
+Verification
+------------
+
+A Python reference model covers the micro-op stream, the register file, the
+accumulators, the stores and the completions. The self-checking testbench
+drives the top's ports as the interface note states and checks every store
+beat and completion against its own copy of the architectural state. Its
+sustained workload prints ``FIGURE mac_throughput_pct``. The ordering rules of
+the load return path and the scoreboard are model-checked in Murphi.
