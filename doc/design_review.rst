@@ -1,0 +1,160 @@
+Galingale-MXU design review
+===========================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now in
+the plan or the reason for none, and the bench run, test or flow run that
+covers it. Bench runs are named by their plusargs. The area, aspect ratio, pin
+pitch, port budget and IR split figures were recomputed and closed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The cache returns line 1 of a load, then line 0, then a steady stream.
+       Line 1 is buffered, every later line counts as out of order and is
+       written to the buffer, and each write beats the drain, so nothing
+       reaches the lanes for up to 62 cycles.
+     - high
+     - Aligned lines go to the lanes in any order. A buffered line that is
+       next wins the buffer port over a write, with ``ld_ready`` low for that
+       cycle.
+     - bench ``test=reorder``; load-return Murphi model
+   * - R2
+     - A register loaded at a byte offset spans 9 lines, and line 8 of one
+       load took the first tag of the next.
+     - high
+     - A 64-tag circular window in dispatch order, 8 or 9 tags a load, the
+       tag base in the micro-op, ``disp_ready`` low when 9 tags are not free.
+     - bench ``test=window``
+   * - R3
+     - Two misaligned loads return A0, B0, A1, B1, and B0 replaces A0 in the
+       single alignment register.
+     - high
+     - Only the oldest misaligned load in flight bypasses and holds its
+       previous line. The others are buffered and drained in line order.
+     - bench ``test=reorder``; load-return Murphi model
+   * - R4
+     - ``C(v8) += A(v0) B(v1)`` then ``C(v8) += A(v2) B(v3)``: the second reads
+       the old C before the first has written it back.
+     - high
+     - Destination lines stay pending from dispatch until every lane reports
+       the writeback. Reads, stores and loads of them wait.
+     - bench ``test=hazards``; sequencer Murphi model
+   * - R5
+     - Lane 3 holds a step after a lost writeback while lane 1 has already
+       broadcast the next B group, which then replaces the one lane 3 needs.
+     - high
+     - Each lane queues broadcast B groups beside its commands. The spine
+       reorders B groups by sequence number. Store collect keeps a FIFO per
+       lane quarter.
+     - bench ``test=lanestall``
+   * - R6
+     - A store of 8 beats with ``st_ready`` low from beat 1 overflows a
+       2-entry skid.
+     - high
+     - Store reads issue only against 8 beat credits held in the spine.
+     - bench ``test=stalls``
+   * - R7
+     - Holding the two lines in flight when a lane must make a load wait costs
+       about 540 cells, against 300 for the ECO.
+     - high
+     - The base revision already has two skid entries at the lane's load
+       port, kept through synthesis, and the distribution stage holds on any
+       lane's ready.
+     - load port test with the grant withheld; netlist check of the skid
+   * - R8
+     - 25 ps driving cell, 300 ps to the lane pin and 270 ps in the lane give
+       625 ps with the 5% derate, over the 595 ps limit.
+     - high
+     - Top to lane pin at most 240 ps and lane at most 250 ps, 541 ps with
+       derate.
+     - flat hierarchy timing script after the first clock tree
+   * - R9
+     - ``rst_n`` clears the acknowledge of a ring access 4.3 ns after it rose.
+       The ring side misses the pulse, and the access is done twice or
+       returns a cleared answer.
+     - medium
+     - The acknowledge and answer clear only after the request falls. The
+       ``clk`` reset state is synchronized into the ring domain, where it
+       gives error answers. ``rst_n``'s minimum length covers the handshake.
+     - bench ``test=resets``
+   * - R10
+     - A store beat sits behind a closed clock gate when ``rst_n`` asserts, so
+       its valid flip-flop never sees the reset.
+     - medium
+     - The clock gate wrapper ORs its domain's reset into the enable.
+     - bench ``test=resets``
+   * - R11
+     - About 1,700 of some 11,000 flip-flops in port registers were ungated,
+       against the 90% gated share at idle.
+     - medium
+     - Port and up-bundle registers are gated on their valids.
+     - gated-register count after synthesis; idle power script
+   * - R12
+     - The kit's register file model has one address and ORs write data, so
+       no netlist binds to it.
+     - medium
+     - Own models of both macros with the kit's pin names, returning X for
+       an entry read and written in one cycle.
+     - gate-level runs of the whole bench
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - A store of v4 is held by ``st_ready`` low, then an aligned load into v4
+       returns and overwrites v4 before the store has read it. Matrix sources,
+       queued destinations and two loads into one register fail the same way.
+     - high
+     - A load's lines may enter the lanes only while no older micro-op still
+       reads or writes its register, checked from dispatch.
+     - bench ``test=hazards``; sequencer Murphi model
+   * - R14
+     - A younger load's line waits in the shared load pipeline for a pending
+       destination, and the older load that would release it cannot enter.
+     - high
+     - A line that may not write yet goes into the return buffer at its tag's
+       entry and never waits in the shared pipeline.
+     - bench ``test=hazards``; load-return Murphi model
+   * - R15
+     - In the second revision one lane delays a line after the scoreboard has
+       marked it, and a chained read in that lane overtakes the line.
+     - high
+     - A line counts as written when it leaves the distribution register,
+       which every lane then holds in its port register or skid. A lane holds
+       a read whose entry matches a line still in its port register or skid.
+     - load port test with the grant withheld; sequencer Murphi model
+   * - R16
+     - The base revision never stalls a load, so synthesis can remove the
+       skid and ready logic that the second revision needs.
+     - high
+     - The load port and the write arbiter are separate kept modules with the
+       grant as a port between them.
+     - netlist check of the skid; load port test with the grant withheld
+   * - R17
+     - Port delays referenced to the ``clk`` pin need more than the period for
+       store data and the whole insertion as hold on the load inputs.
+     - high
+     - Port budgets count from the mean clock arrival at the registers, and
+       the integration notes give that latency as a balancing requirement for
+       the neighbouring registers.
+     - timing sign-off of the port budgets; integration notes
