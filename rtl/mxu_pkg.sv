@@ -14,9 +14,9 @@ package mxu_pkg;
   localparam int NUM_TAGS      = 64;
   localparam int QUEUE_DEPTH   = 8;
   localparam int LANE_CMD_SLOTS = 8;    // lane command queue depth, one credit a slot
-  localparam int B_LEAD        = 6;     // B source reads run at most this many steps ahead
-  localparam int B_SEQS        = 8;     // B reads in flight between issue and broadcast
-  localparam int B_QUEUE_DEPTH = 16;    // LANE_CMD_SLOTS + B_LEAD, rounded up
+  localparam int B_AHEAD        = 6;     // B source reads run at most this many steps ahead
+  localparam int B_SEQS        = 8;     // B reads in flight between command and broadcast
+  localparam int B_QUEUE_DEPTH = 16;    // LANE_CMD_SLOTS + B_AHEAD, rounded up
   localparam int STORE_CREDITS = 8;
   localparam int LANE_SCAN_CHAINS = 4;
   localparam int SCAN_PORTS    = 28;    // 16 lane chains, 11 top clk chains, 1 ring chain

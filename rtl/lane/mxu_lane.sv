@@ -191,8 +191,8 @@ module mxu_lane
     .write_data        (write_data)
   );
 
-  // READ ISSUE
-  mxu_lane_issue u_issue (
+  // READ GRANTS
+  mxu_lane_execute u_execute (
     .clk             (clk),
     .rst_n           (rst_n),
     .lane_id         (lane_id),

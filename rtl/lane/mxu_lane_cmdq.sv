@@ -53,7 +53,7 @@ module mxu_lane_cmdq
 
   // FLOW
   // A command goes straight into the head register when the queue is empty
-  // and the head is free, so it is issued in the cycle after it arrives.
+  // and the head is free, so it starts in the cycle after it arrives.
   assign empty     = write_pointer == read_pointer;
   assign head_free = ~head_valid | leave;
   assign head_load = head_free & (~empty | in_valid);

@@ -90,7 +90,7 @@ module mxu_sequencer
   } entry_t;
 
   localparam logic [6:0] TAGS_FOR_DISPATCH = 7'(NUM_TAGS - 9);
-  localparam int         MAX_AHEAD         = B_LEAD;
+  localparam int         MAX_AHEAD         = B_AHEAD;
   localparam int         AHEAD_BITS        = $clog2(MAX_AHEAD + 1);
 
   // entries

@@ -1,5 +1,5 @@
-// Read issue for the head command, and the return of read data to its users.
-module mxu_lane_issue
+// Read grants for the head command, and the return of read data to its users.
+module mxu_lane_execute
   import mxu_pkg::*;
 (
   input  logic                      clk,
