@@ -98,8 +98,9 @@ byte ``(offset + x) mod 64`` of memory line ``(offset + x) / 64``. Bytes of line
 Tags form a circular window of 64, allocated in dispatch order. The issue stage
 keeps the window tail by the same rule as the block, and ``tag_base`` must
 equal it. ``disp_ready`` is low while fewer than 9 tags are free, whatever the
-next micro-op is. A load's tags are freed once all of its register lines have
-been written. The cache returns each tag of a load exactly once, in any order,
+next micro-op is. Tags are freed in window order. A load's tags become free once all
+of its register lines have entered the lanes and every older load's tags are
+free, so the free tags are always the run that follows the tail. The cache returns each tag of a load exactly once, in any order,
 at any time after the load's dispatch, and may interleave the tags of
 different loads.
 
@@ -147,7 +148,8 @@ bits         meaning
 ``[15:11]``  zero
 ===========  =============================================================
 
-A load completes when all 8 of its register lines have been written, a store
+A load completes when all 8 of its register lines have entered the lanes, a
+store
 when its last beat has been taken, and a matrix operation when its result has
 been written. An illegal micro-op has no other effect.
 
@@ -220,9 +222,9 @@ with ``hops`` 0 is for this node. If the node is idle and ``clk`` is out of
 reset, it takes the request, leaves the slot empty, and later puts its answer
 into the first empty slot. Otherwise it replaces the request in the same slot
 with an error answer: code 1 while ``clk`` is in reset, code 2 while the node
-is busy. Answers and packets of other kinds pass unchanged. An answer carries
+is busy. Code 1 wins when both hold. Answers and packets of other kinds pass unchanged. An answer carries
 ``hops`` 0, the request's transaction number and address, and for a write done
-a data field of 0.
+a data field of 0. An empty slot leaves with data 0.
 
 The node does one access at a time. It crosses to ``clk`` with a four-phase
 request and acknowledge handshake, and holds the request and the answer stable
@@ -245,8 +247,11 @@ address     name             access  reset   content
 8 to 15     --               --      --      read 0, writes ignored
 ==========  ===============  ======  ======  ===================================================
 
-Writing 1 to ``clear`` zeroes the four counters of addresses 3 to 6 and
-``COMPLETIONS``. Writing 1 to ``clear_status`` clears the three sticky bits.
+Writing 1 to ``clear`` zeroes the counters of addresses 3 to 7, and an event
+in the same cycle is not counted. Writing 1 to ``clear_status`` clears the
+three sticky bits, except one set by an event in the same cycle. Counters wrap
+at 2^32. After reset the sticky bits are 0, and the occupancy and free-tag
+fields of ``STATUS`` show the live values (0 and 64).
 Writes to read-only registers are ignored and answered as done. The registers
 are in the ``clk`` domain and take the ``clk`` reset.
 
@@ -263,8 +268,8 @@ reset            minimum length                   effect
                  4 ``ring_clk`` cycles            load path, return buffer state, store collect,
                                                   lanes and status registers; the register
                                                   file and buffer contents stay
-``ring_rst_n``   4 ``ring_clk`` cycles            clears the ring node; an access in flight may
-                                                  or may not take effect and gets no answer
+``ring_rst_n``   4 ``ring_clk`` cycles and 5      clears the ring node; an access in flight may
+                 ``clk`` cycles                   or may not take effect and gets no answer
 both together    the longer of the two            both
 ===============  ===============================  ==============================================
 
@@ -277,7 +282,8 @@ flight when reset begins is lost. The first cycle with ``disp_ready`` or
 
 While the ``clk`` domain is in reset, the ring node answers every request for
 it with error code 1. A request that the node took before ``rst_n`` fell may be
-answered with error code 1 instead of its result. ``ring_rst_n`` alone leaves
+answered with error code 1 instead of its result, and a write answered so may
+have taken effect before the reset. ``ring_rst_n`` alone leaves
 the ``clk`` domain running, and ``rst_n`` alone leaves the ring passing
 packets.
 

@@ -63,10 +63,14 @@ field            bits  meaning
 ``wb_done``      1     one matrix result is written, in operation order
 ===============  ====  =========================================================
 
-Every down and up field is registered on both sides of the boundary. The top
-keeps a registered copy of each lane's ``ld_ready``, so a lane that lowers
-``ld_ready`` may still receive two lines. It holds them in its two skid
-entries behind the port register.
+Every down and up field is registered on both sides of the boundary. On the
+top side that register may be a state element, such as a FIFO entry or a
+credit counter. The top keeps a registered copy of each lane's ``ld_ready``,
+so after ``ld_ready`` falls at edge ``n`` lines may still arrive at edges
+``n+1`` and ``n+2``, and no later. The lane holds them in its two skid entries
+behind the port register. The skid is therefore lossless while at most two
+write grants in a row are withheld, which both revisions' write arbiters
+guarantee.
 
 Lane commands
 ~~~~~~~~~~~~~
@@ -198,7 +202,10 @@ then gives register line ``i - 1``. Aligned lines pass with a zero shift.
 
 The distribution register holds when any lane's registered ``ld_ready`` is
 low. A line counts as written, for the scoreboard, when it leaves the
-distribution register. Tags of a load are freed when its last line has left.
+distribution register. Tags are released in window order once a load's last
+line has left. A drain whose line cannot land because the align register is
+held is cancelled and picked again, and no drain starts while any lane's
+``ld_ready`` copy is low.
 
 B broadcast and store collect
 -----------------------------
@@ -224,18 +231,24 @@ request fall. The ring side takes the answer, lowers the request, and waits
 for the acknowledge to fall before it is idle again.
 
 The ``clk`` domain's internal reset is synchronized into the ring domain. While
-it is asserted the ring side answers with error code 1, and it abandons an
-access in flight: it lowers the request and answers with code 1 once the
-acknowledge is low.
+``clk`` is in reset, the ``clk`` side acknowledges a request without doing the
+access, and the ring side answers error code 1. The ring side never lowers the
+request before the acknowledge, because an acknowledge raised just after the
+request fell would otherwise answer the next access. At 900 MHz and 100 MHz an
+answer leaves 3 ``ring_clk`` cycles after its request's slot when that slot is
+empty, and the node takes its next request 6 cycles after the last one.
 
 Resets
 ------
 
 Each reset port goes through a two-flop synchronizer in its own domain.
 Synchronous resets need clock edges, so every clock gate opens while its
-domain's reset is asserted. The ``clk`` reset then runs through a registered
-tree, one stage in the spine and one at each lane, so that every ``clk``
-register enters and leaves reset within 6 cycles of the port.
+domain's reset is asserted. The ``clk`` reset then runs through one tree
+register and five output registers in the spine, one for the spine and one
+for each lane, kept apart through synthesis and placed beside the lane's reset
+pin. The lanes take it with no further stage, so the spine and the lanes leave
+reset on the same edge, the fifth after the port (the sixth if the
+synchronizer's first stage resolves late).
 
 The minimum length of ``rst_n`` is 64 ``clk`` cycles and 4 ``ring_clk``
 cycles. The ``clk`` pipelines need only the tree's depth plus one cycle. The
