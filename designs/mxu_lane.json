@@ -1,0 +1,108 @@
+{
+  "top": "mxu_lane",
+  "files": [
+    "rtl/mxu_pkg.sv",
+    "rtl/common/mxu_bank.sv",
+    "rtl/common/mxu_icg.sv",
+    "rtl/common/mxu_rbuf_ram.sv",
+    "rtl/common/mxu_sync2.sv",
+    "rtl/lane/mxu_lane.sv",
+    "rtl/lane/mxu_lane_acc.sv",
+    "rtl/lane/mxu_lane_bank.sv",
+    "rtl/lane/mxu_lane_bqueue.sv",
+    "rtl/lane/mxu_lane_cmdq.sv",
+    "rtl/lane/mxu_lane_dot.sv",
+    "rtl/lane/mxu_lane_execute.sv",
+    "rtl/lane/mxu_lane_ldport.sv",
+    "rtl/lane/mxu_lane_mac.sv",
+    "rtl/lane/mxu_lane_upreg.sv",
+    "rtl/lane/mxu_lane_wrarb.sv",
+    "rtl/lane/mxu_lane_wrsteer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mxu_tb",
+    "files": [
+      "rtl/mxu_pkg.sv",
+      "rtl/common/mxu_bank.sv",
+      "rtl/common/mxu_icg.sv",
+      "rtl/common/mxu_rbuf_ram.sv",
+      "rtl/common/mxu_sync2.sv",
+      "rtl/top/mxu_aligner.sv",
+      "rtl/top/mxu_broadcast.sv",
+      "rtl/top/mxu_load_path.sv",
+      "rtl/top/mxu_oldest.sv",
+      "rtl/top/mxu_regs.sv",
+      "rtl/top/mxu_reset.sv",
+      "rtl/top/mxu_ring_node.sv",
+      "rtl/top/mxu_scoreboard.sv",
+      "rtl/top/mxu_sequencer.sv",
+      "rtl/top/mxu_store_collect.sv",
+      "rtl/top/mxu_store_quarter.sv",
+      "rtl/top/mxu_top.sv",
+      "tb/mxu_arch_pkg.sv",
+      "tb/mxu_tb_pkg.sv",
+      "tb/mxu_tb.sv",
+      "tb/mxu_tb_cache.sv",
+      "tb/mxu_tb_cases.sv",
+      "tb/mxu_tb_dispatch.sv",
+      "tb/mxu_tb_monitor.sv",
+      "tb/mxu_tb_ordering.sv",
+      "tb/mxu_tb_regs.sv",
+      "tb/mxu_tb_resets.sv",
+      "tb/mxu_tb_ring.sv",
+      "tb/mxu_tb_sink.sv",
+      "tb/mxu_tb_traffic.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reorder",
+      "+test=window",
+      "+test=hazards",
+      "+test=stalls",
+      "+test=conflict",
+      "+test=resets",
+      "+test=ring",
+      "+test=errors",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mxu_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mxu_lane/config.mk",
+    "sdc": [
+      "flow/mxu_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mac_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,209 @@
+// Ring master and checker of every slot the node sends.
+module mxu_tb_ring
+  import mxu_arch_pkg::*;
+  import mxu_tb_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        rst_n,
+  output logic        ring_in_valid,
+  output logic [47:0] ring_in_data,
+  input  logic        ring_out_valid,
+  input  logic [47:0] ring_out_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SLOT HISTORY
+  bit        sent_valid;           // input slot as captured at the last edge
+  bit [47:0] sent_packet;
+
+  // RESET VIEW
+  int        ring_low_edges;       // consecutive edges with ring_rst_n low
+  int        ring_since_rise;
+  int        clk_low_edges;        // consecutive edges with rst_n low
+  int        clk_since_rise;
+
+  // NODE STATE
+  bit        pending;              // a request taken and not answered
+  bit [47:0] pending_packet;
+  longint    pending_at;
+  bit        pending_reset;        // rst_n acted during the access
+  bit [47:0] maybe [$];            // requests that may have been taken as the node left reset
+  int        busy_grace;           // cycles after an answer in which busy is allowed
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    sent_valid = 0;
+    sent_packet = '0;
+    ring_low_edges = 0;
+    ring_since_rise = 100;
+    clk_low_edges = 0;
+    clk_since_rise = 100;
+    pending = 0;
+    busy_grace = 0;
+  end
+
+  function automatic bit is_request(input bit [47:0] packet);
+    return packet[47:45] == RING_READ || packet[47:45] == RING_WRITE;
+  endfunction
+
+  function automatic bit [47:0] passed_on(input bit [47:0] packet);
+    bit [47:0] next;
+    next = packet;
+    if (is_request(packet))
+      next[44:39] = 6'(packet[44:39] - 1);
+    return next;
+  endfunction
+
+  function automatic bit [47:0] error_for(input bit [47:0] request, input bit [31:0] code);
+    return ring_packet(RING_ERROR, 6'd0, request[38:36], request[35:32], code);
+  endfunction
+
+  function automatic bit answers(input bit [47:0] answer, input bit [47:0] request, input bit reset_seen);
+    if (answer[44:36] != {6'd0, request[38:36]} || answer[35:32] != request[35:32])
+      return 0;
+    if (reset_seen && answer == error_for(request, ERROR_IN_RESET))
+      return 1;
+    if (request[47:45] == RING_READ)
+      return answer[47:45] == RING_DATA;
+    return answer[47:45] == RING_DONE && answer[31:0] == '0;
+  endfunction
+
+  function automatic void reply(input bit [47:0] packet);
+    reply_t entry;
+    entry.packet = packet;
+    entry.at = ring_cycle;
+    ring_replies.push_back(entry);
+  endfunction
+
+  // OUTPUT CHECK
+  // The slot seen now on ring_out is the input slot of the previous edge.
+  function automatic void check_slot(input bit out_valid, input bit [47:0] out_packet);
+    bit node_in_reset;
+    bit node_waking;
+    bit clk_reset_sure;
+    bit clk_reset_maybe;
+    node_in_reset = ring_low_edges >= 3;
+    node_waking = ring_low_edges > 0 || ring_since_rise <= 5;
+    clk_reset_sure = clk_low_edges >= 5;
+    clk_reset_maybe = clk_low_edges > 0 || clk_since_rise <= 6;
+
+    if (node_in_reset) begin
+      if (out_valid)
+        bench::fail($sformatf("ring_out_valid in ring reset, packet %012h", out_packet));
+      pending = 0;
+      maybe.delete();
+      return;
+    end
+
+    if (sent_valid && is_request(sent_packet) && sent_packet[44:39] == 0) begin
+      if (!out_valid) begin
+        if (node_waking) begin
+          maybe.push_back(sent_packet);
+        end else if (pending) begin
+          bench::fail($sformatf("request %012h taken while access %012h is open", sent_packet, pending_packet));
+        end else if (clk_reset_sure) begin
+          bench::fail($sformatf("request %012h taken while clk is in reset", sent_packet));
+        end else begin
+          pending = 1;
+          pending_packet = sent_packet;
+          pending_at = ring_cycle;
+          pending_reset = clk_reset_maybe;
+          maybe.delete();
+        end
+      end else if (out_packet == error_for(sent_packet, ERROR_BUSY)) begin
+        if (!(pending || busy_grace > 0 || maybe.size() > 0 || node_waking))
+          bench::fail($sformatf("busy answer to %012h with the node idle", sent_packet));
+        reply(out_packet);
+      end else if (out_packet == error_for(sent_packet, ERROR_IN_RESET)) begin
+        if (!(clk_reset_maybe || node_waking))
+          bench::fail($sformatf("in-reset answer to %012h with clk out of reset", sent_packet));
+        reply(out_packet);
+      end else begin
+        bench::fail($sformatf("request %012h answered in its slot with %012h", sent_packet, out_packet));
+      end
+    end else if (sent_valid) begin
+      if (!(out_valid && out_packet == passed_on(sent_packet)) && !(node_waking && !out_valid))
+        bench::fail($sformatf("packet %012h passed on as %b/%012h", sent_packet, out_valid, out_packet));
+    end else if (out_valid) begin
+      if (pending && answers(out_packet, pending_packet, pending_reset || clk_reset_maybe)) begin
+        pending = 0;
+        busy_grace = 5;
+        reply(out_packet);
+      end else begin
+        bit found;
+        found = 0;
+        foreach (maybe[i])
+          if (!found && answers(out_packet, maybe[i], 1'b1)) begin
+            found = 1;
+            maybe.delete();
+            busy_grace = 5;
+            reply(out_packet);
+          end
+        if (!found)
+          bench::fail($sformatf("unexpected packet %012h in an empty slot", out_packet));
+      end
+    end
+
+    if (pending && clk_reset_maybe)
+      pending_reset = 1;
+    if (pending && ring_cycle - pending_at > (pending_reset ? 30 : 12))
+      bench::fail($sformatf("access %012h not answered in %0d ring cycles", pending_packet, ring_cycle - pending_at));
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (checking)
+      check_slot(ring_out_valid, ring_out_data);
+    if (busy_grace > 0)
+      busy_grace--;
+    sent_valid = ring_in_valid;
+    sent_packet = ring_in_data;
+
+    // RESET COUNTS
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+    end else begin
+      if (ring_low_edges > 0)
+        ring_since_rise = 0;
+      ring_low_edges = 0;
+    end
+    if (ring_since_rise < 100)
+      ring_since_rise++;
+    if (!rst_n) begin
+      clk_low_edges++;
+    end else begin
+      if (clk_low_edges > 0)
+        clk_since_rise = 0;
+      clk_low_edges = 0;
+    end
+    if (clk_since_rise < 100)
+      clk_since_rise++;
+
+    ring_cycle++;
+    ->ring_tick;
+  end
+
+  // SENDING
+  always @(negedge ring_clk) begin
+    if (ring_tx.size() > 0) begin
+      slot_t slot;
+      slot = ring_tx.pop_front();
+      ring_in_valid = slot.valid;
+      ring_in_data = slot.valid ? slot.packet : 48'(bench::random_filler());
+    end else if (ring_background_pct > 0 && bench::chance(ring_background_pct)) begin
+      bit [47:0] packet;
+      packet = 48'(bench::random_filler());
+      if (is_request(packet) && packet[44:39] == 0)
+        packet[44:39] = 6'(1 + bench::below(63));
+      ring_in_valid = 1;
+      ring_in_data = packet;
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = 48'(bench::random_filler());
+    end
+  end
+
+endmodule
