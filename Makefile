@@ -1,0 +1,154 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+REV ?= base
+RTL ?= rtl
+BUILD ?= build
+NUM_CORES ?= 8
+
+# The platform's own list, and DFFHQx4, which has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: help
+help:
+	@echo "lane-synth lane-place lane-views top-synth top-place  flow, REV=$(REV)"
+	@echo "ci-lane          lane through global placement, with its checks"
+	@echo "top-checks       the same checks on the placed top"
+	@echo "lane-report top-report  worst paths, cells by threshold, global-route congestion"
+	@echo "test-checks      the checks on their bad inputs, each expected to fail"
+	@echo "pictures         layout pictures of the placed levels"
+
+# RUN FOLDERS
+# build/LEVEL-REV holds ORFS's results, logs, reports and objects, and a copy
+# of the sources that is only rewritten where content changed, so that make
+# restarts from the first stage whose inputs changed.
+run = $(abspath $(BUILD))/$(1)-$(REV)
+
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(call run,$(1))/inputs/flow/$(1)/config.mk \
+  MXU_BUILD=$(call run,$(1)) MXU_INPUTS=$(call run,$(1))/inputs \
+  WORK_HOME=$(call run,$(1)) FLOW_VARIANT=$(REV) \
+  RESULTS_DIR=$(call run,$(1))/results LOG_DIR=$(call run,$(1))/logs \
+  REPORTS_DIR=$(call run,$(1))/reports OBJECTS_DIR=$(call run,$(1))/objects \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE)
+endef
+
+define sync
+mkdir -p $(call run,$(1))/inputs
+rsync -rc --delete $(RTL)/ $(call run,$(1))/inputs/rtl/
+rsync -rc --delete flow/ $(call run,$(1))/inputs/flow/
+rsync -rc --delete scripts/ $(call run,$(1))/inputs/scripts/
+endef
+
+LANE = $(call run,mxu_lane)
+TOP = $(call run,mxu_top)
+
+# LANE
+.PHONY: lane-sync lane-synth lane-floorplan lane-place lane-views
+lane-sync:
+	$(call sync,mxu_lane)
+
+lane-synth: lane-sync
+	$(call orfs,mxu_lane) synth
+
+lane-floorplan: lane-synth
+	$(OPENROAD) -python -exit scripts/floorplan.py mxu_lane $(LANE)/results/1_synth.odb $(LANE)/floorplan.mk
+	$(call orfs,mxu_lane) floorplan
+
+lane-place: lane-floorplan
+	$(call orfs,mxu_lane) 3_3_place_gp
+
+lane-views: lane-place
+	$(call orfs,mxu_lane) mxu-views MXU_VIEW_SOURCE=3_3_place_gp
+
+# TOP
+# The lanes enter as the views of the placed lane.
+.PHONY: top-sync top-synth top-floorplan top-place
+top-sync:
+	$(call sync,mxu_top)
+
+top-synth: lane-views top-sync
+	$(call orfs,mxu_top) synth MXU_LANE_RESULTS=$(LANE)/results
+
+top-floorplan: top-synth
+	$(OPENROAD) -python -exit scripts/floorplan.py mxu_top $(TOP)/results/1_synth.odb $(TOP)/floorplan.mk --lane $(LANE)/floorplan.json
+	$(call orfs,mxu_top) floorplan MXU_LANE_RESULTS=$(LANE)/results
+
+top-place: top-floorplan
+	$(call orfs,mxu_top) 3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+
+# REPORTS
+.PHONY: lane-report top-report pictures
+lane-report: lane-sync
+	$(call orfs,mxu_lane) mxu-report MXU_REPORT_SOURCE=3_3_place_gp
+
+top-report: top-sync
+	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+
+pictures: lane-sync top-sync
+	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=3_3_place_gp
+	$(call orfs,mxu_top) mxu-picture MXU_REPORT_SOURCE=3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+
+# CI
+# The lane through global placement. It fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected
+# supply, and where the placed lane misses its floorplan and scan targets.
+.PHONY: ci-lane lane-checks
+ci-lane: lane-place lane-checks
+
+lane-checks: lane-sync
+	$(call orfs,mxu_lane) mxu-checks MXU_CHECK_SOURCE=3_3_place_gp
+	$(call orfs,mxu_lane) mxu-settings
+	$(OPENROAD) -python -exit scripts/check_floorplan.py mxu_lane $(LANE)/results/3_3_place_gp.odb $(LANE)/settings.json \
+	  --netlist $(LANE)/results/1_2_yosys.v
+
+# The same checks on the placed top, outside CI.
+.PHONY: top-checks
+top-checks: top-sync
+	$(call orfs,mxu_top) mxu-checks MXU_CHECK_SOURCE=3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+	$(call orfs,mxu_top) mxu-settings MXU_LANE_RESULTS=$(LANE)/results
+	$(OPENROAD) -python -exit scripts/check_floorplan.py mxu_top $(TOP)/results/3_3_place_gp.odb $(TOP)/settings.json
+
+# CHECKS ON BAD INPUTS
+# Each case under tests/cases/flow must make its check fail with the
+# message named here. They run on the placed lane (lane-place).
+CASES = tests/cases/flow
+CASE_LOGS = $(LANE)/cases
+PLACED = $(LANE)/results/3_3_place_gp.odb
+
+# Runs a command that must fail, and looks for the expected message in its log.
+define expect_failure
+if $(2) > $(CASE_LOGS)/$(1).log 2>&1; then echo "$(1): the check passed"; exit 1; fi
+grep -q '$(3)' $(CASE_LOGS)/$(1).log || { echo "$(1): no '$(3)' in $(CASE_LOGS)/$(1).log"; exit 1; }
+@echo "$(1): failed as expected"
+endef
+
+define mutate
+MXU_CASE_IN=$(PLACED) MXU_CASE=$(CASES)/$(1).tcl MXU_CASE_OUT=$(LANE)/results/case_$(1).odb \
+  $(OPENROAD) -exit $(CASES)/apply.tcl > $(CASE_LOGS)/$(1)_apply.log 2>&1
+endef
+
+.PHONY: test-checks
+test-checks: lane-sync
+	mkdir -p $(CASE_LOGS)
+	$(call orfs,mxu_lane) mxu-settings
+	$(call mutate,odb_bad_macro)
+	$(call mutate,odb_open_supply)
+	$(call mutate,odb_bad_floorplan)
+	$(call expect_failure,sdc_unmatched,$(call orfs,mxu_lane) mxu-checks MXU_CHECK_SOURCE=3_3_place_gp MXU_CHECK_SDC=$(abspath $(CASES))/sdc_unmatched.sdc,FAIL sdc:.*not found)
+	$(call expect_failure,sdc_clock_only,$(call orfs,mxu_lane) mxu-checks MXU_CHECK_SOURCE=3_3_place_gp MXU_CHECK_SDC=$(abspath $(CASES))/sdc_clock_only.sdc,FAIL timing:.*unconstrained endpoints)
+	$(call expect_failure,odb_bad_macro,$(call orfs,mxu_lane) mxu-checks MXU_CHECK_SOURCE=case_odb_bad_macro,FAIL macros .* overlap)
+	$(call expect_failure,odb_open_supply,$(call orfs,mxu_lane) mxu-checks MXU_CHECK_SOURCE=case_odb_open_supply,FAIL supply:.*is not on a POWER net)
+	$(call expect_failure,odb_bad_floorplan,$(OPENROAD) -python -exit scripts/check_floorplan.py mxu_lane $(LANE)/results/case_odb_bad_floorplan.odb $(LANE)/settings.json,FAIL macros: a bank is not mirrored)
+	$(call expect_failure,settings_bad,$(OPENROAD) -python -exit scripts/check_floorplan.py mxu_lane $(PLACED) $(CASES)/settings_bad.json,FAIL layers: MAX_ROUTING_LAYER M7)
+	@echo "6 passed, 0 failed"
+
+# SIMULATION, MODELS AND CHECKS
+# The targets sim, model and check go here.
+
+.PHONY: clean-lane clean-top
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)

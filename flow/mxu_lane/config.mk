@@ -1,0 +1,34 @@
+export DESIGN_NAME = mxu_lane
+export DESIGN_NICKNAME = mxu_lane
+MXU_KIT_MACROS = fakeregfile_128x64
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# SOURCES
+export VERILOG_FILES = $(MXU_RTL)/mxu_pkg.sv $(sort $(wildcard $(MXU_RTL)/common/*.sv)) $(sort $(wildcard $(MXU_RTL)/lane/*.sv))
+export SDC_FILE = $(MXU_FLOW)/mxu_lane/func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MXU_FAST_LIBS = $(MXU_KIT_FAST_LIBS)
+
+# SYNTHESIS
+export SYNTH_CANONICALIZE_TCL = $(MXU_FLOW)/mxu_lane/keep.tcl
+
+# FLOORPLAN
+# The outline comes from the first synthesis (scripts/floorplan.py).
+-include $(MXU_BUILD)/floorplan.mk
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/mxu_lane/macros.tcl
+export IO_CONSTRAINTS = $(MXU_FLOW)/mxu_lane/pins.tcl
+export PDN_TCL = $(MXU_FLOW)/mxu_lane/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(MXU_FLOW)/mxu_lane/feedthrough.tcl
+
+# CLOCK TREE
+# Leaf clusters stay small, so that the leaves beside the write arbiters
+# can take the ECO's flops without a new buffer.
+export CTS_CLUSTER_SIZE = 24

@@ -1,0 +1,31 @@
+export DESIGN_NAME = mxu_top
+export DESIGN_NICKNAME = mxu_top
+MXU_KIT_MACROS = fakeram7_64x256
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# SOURCES
+# The lanes enter as their placed views (MXU_LANE_RESULTS).
+export VERILOG_FILES = $(MXU_RTL)/mxu_pkg.sv $(sort $(wildcard $(MXU_RTL)/common/*.sv)) $(sort $(wildcard $(MXU_RTL)/top/*.sv))
+export SDC_FILE = $(MXU_FLOW)/mxu_top/func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(MXU_LANE_RESULTS)/mxu_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(MXU_LANE_RESULTS)/mxu_lane_slow.lib
+export MXU_FAST_LIBS = $(MXU_KIT_FAST_LIBS) $(MXU_LANE_RESULTS)/mxu_lane_fast.lib
+
+# FLOORPLAN
+# The outline comes from the lane's and the top's first synthesis
+# (scripts/floorplan.py).
+-include $(MXU_BUILD)/floorplan.mk
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/mxu_top/macros.tcl
+export IO_CONSTRAINTS = $(MXU_FLOW)/mxu_top/pins.tcl
+export PDN_TCL = $(MXU_FLOW)/mxu_top/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# FINAL REPORT
+# M8 and M9 have no resistance in the platform, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(MXU_FLOW)/mxu_top/layer_rc.tcl

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Steps run side by side where they share nothing; each step's log is in build/ci.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+# A step passes on exit status 0 (sign-off: PASS, OPEN or PARTIAL).
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    return 0
+  fi
+  echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+  tail -n 15 "$logs/$name.log"
+  return 1
+}
+
+record() {
+  if [ "$1" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+}
+
+# FUNCTION CHECKS, BOTH LEVELS
+step signoff_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff-ci/mxu_lane &
+lane_function=$!
+step signoff_mxu_top signoff run signoff/mxu_top.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff-ci/mxu_top &
+top_function=$!
+
+# LANE THROUGH GLOBAL PLACEMENT
+step lane_place make ci-lane NUM_CORES=6
+record $?
+step early_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --early build/mxu_lane-base/results/3_3_place_gp.odb \
+  --out build/signoff-ci/mxu_lane.early
+record $?
+
+# TOP SYNTHESIS AGAINST THE PLACED LANE'S VIEWS
+step top_synth make top-synth NUM_CORES=6
+record $?
+step early_mxu_top signoff run signoff/mxu_top.toml -j 4 --early build/mxu_top-base/results/1_2_yosys.v \
+  --out build/signoff-ci/mxu_top.early
+record $?
+
+wait $lane_function
+record $?
+wait $top_function
+record $?
+
+for name in signoff_mxu_lane signoff_mxu_top early_mxu_lane early_mxu_top; do
+  grep -h "^SIGNOFF" "$logs/$name.log" | sed "s/^/$name: /"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

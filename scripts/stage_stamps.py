@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import pathlib
+
+import yaml
+
+IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_NO_EXIT_CMD",
+           "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL"}
+
+# Settings of our own, by stage
+OWN_PREFIXES = {"floorplan": "MXU_FP_", "cts": "MXU_SDC"}
+
+
+def stage_settings(stage):
+    table = pathlib.Path(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
+    known = yaml.safe_load(table.read_text())
+    names = set()
+    for name, entry in known.items():
+        stages = entry.get("stages")
+        if stages is None or "All stages" in stages or stage in stages:
+            names.add(name)
+    prefix = OWN_PREFIXES.get(stage)
+    if prefix:
+        names |= {name for name in os.environ if name.startswith(prefix)}
+    return sorted(names - IGNORED)
+
+
+def digest(stage):
+    lines = []
+    for name in stage_settings(stage):
+        value = os.environ.get(name)
+        if value is None:
+            continue
+        lines.append(f"{name}={value}")
+        for word in value.split():
+            path = pathlib.Path(word)
+            if path.is_file():
+                lines.append(f"  {word} {hashlib.sha256(path.read_bytes()).hexdigest()}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage")
+    parser.add_argument("stamp", type=pathlib.Path)
+    args = parser.parse_args()
+    text = digest(args.stage)
+    if args.stamp.is_file() and args.stamp.read_text() == text:
+        return
+    args.stamp.parent.mkdir(parents=True, exist_ok=True)
+    args.stamp.write_text(text)
+
+
+if __name__ == "__main__":
+    main()
