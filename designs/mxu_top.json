@@ -88,8 +88,11 @@
       "+test=resets",
       "+test=ring",
       "+test=errors",
-      "+test=random"
-    ]
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mxu_model.py",

@@ -57,7 +57,7 @@ First review
      - Each lane queues broadcast B groups beside its commands. The spine
        reorders B groups by sequence number. Store collect keeps a FIFO per
        lane quarter.
-     - bench ``test=lanestall``
+     - bench ``test=conflict``
    * - R6
      - A store of 8 beats with ``st_ready`` low from beat 1 overflows a
        2-entry skid.

@@ -69,7 +69,9 @@ Micro-ops
 ---------
 
 ``disp_uop`` bits ``[2:0]`` hold the opcode and bits ``[10:3]`` an identifier
-that comes back in the completion. Bits ``[95:36]`` are ignored.
+that comes back in the completion. Every bit that an opcode's fields do not
+name is ignored, and so are bits ``[95:36]``. The block holds up to 8
+micro-ops from dispatch until their completion is taken.
 
 ==========  ======  =========================================================
 opcode      name    fields
@@ -235,7 +237,8 @@ address     name             access  reset   content
 ==========  ===============  ======  ======  ===================================================
 0           ``ID``           RO      --      ``0x4D580110``
 1           ``CONTROL``      RW      0       bit 0 ``count_en``; bit 1 ``clear``, reads 0;
-                                             bit 2 ``clear_status``, reads 0
+                                             bit 2 ``clear_status``, reads 0;
+                                             other bits read 0
 2           ``STATUS``       RO      0       ``[3:0]`` queue occupancy, ``[10:4]`` free tags,
                                              bit 16 ``illegal_op``, bit 17 ``tag_mismatch``,
                                              bit 18 ``stray_tag``
@@ -288,7 +291,9 @@ the ``clk`` domain running, and ``rst_n`` alone leaves the ring passing
 packets.
 
 While the ring domain is in reset, ``ring_out_valid`` is 0 and incoming
-packets are dropped.
+packets are dropped. The node leaves reset at most 5 ``ring_clk`` cycles after
+``ring_rst_n`` rises. For up to 6 ``ring_clk`` cycles after an answer the node
+may still answer busy, so a ring master retries a busy answer.
 
 Scan
 ----

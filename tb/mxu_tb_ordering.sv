@@ -93,14 +93,17 @@ module mxu_tb_ordering;
     for (int v = 0; v < 16; v++)
       void'(bench::load(v, bench::chance(50) ? 0 : 1 + bench::below(63)));
 
-    // st_ready low while stores fill the queue
+    // st_ready low while stores fill the queue, completions taken meanwhile
+    // so that only the stuck stores remain
     st_hold = 1;
+    cmpl_stall_mode = 0;
     for (int v = 0; v < 10; v++)
       void'(bench::store(v));
     bench::wait_cycles(400);
     if (inflight.size() != QUEUE_SIZE)
       bench::fail($sformatf("%0d micro-ops accepted with st_ready held low", inflight.size()));
     st_hold = 0;
+    cmpl_stall_mode = 2;
 
     // cmpl_ready low while matrix operations fill the queue
     cmpl_hold = 1;

@@ -86,13 +86,15 @@ package mxu_tb_pkg;
 
   stray_t      strays[$];
 
-  // loads whose lines are all sent, for the optimistic free count
+  // loads holding tags in window order, for the early free count
   typedef struct {
-    int     count;
-    longint sent;
-  } freed_t;
+    bit [5:0] base;
+    int       count;
+    bit       all_sent;
+    longint   sent;                // cycle of the last line
+  } held_t;
 
-  freed_t      recently_sent[$];
+  held_t       window_loads[$];
 
   // EVENT LOG
   longint      line_cycle[64];     // last transfer of each tag
@@ -230,7 +232,7 @@ package mxu_tb_pkg;
       todo.delete();
       pool.delete();
       strays.delete();
-      recently_sent.delete();
+      window_loads.delete();
       held = '0;
       tail = '0;
       offering = 0;
@@ -255,17 +257,15 @@ package mxu_tb_pkg;
       return NUM_TAGS - used;
     endfunction
 
-    // The early count frees them two cycles after the load's last line was
-    // taken, earlier than any block can.
+    // The early count frees them in window order, two cycles after the
+    // load's last line was taken, earlier than any block can.
     static function int free_tags_early();
       int used;
       used = 0;
-      foreach (pool[i])
-        used += pool[i].count;
-      while (recently_sent.size() > 0 && recently_sent[0].sent + 2 < cycle)
-        void'(recently_sent.pop_front());
-      foreach (recently_sent[i])
-        used += recently_sent[i].count;
+      while (window_loads.size() > 0 && window_loads[0].all_sent && window_loads[0].sent + 2 < cycle)
+        void'(window_loads.pop_front());
+      foreach (window_loads[i])
+        used += window_loads[i].count;
       return NUM_TAGS - used;
     endfunction
 
@@ -307,6 +307,7 @@ package mxu_tb_pkg;
             load.sent = '0;
             load.order = line_order(count);
             pool.push_back(load);
+            window_loads.push_back('{base: tail, count: count, all_sent: 0, sent: 0});
             tail = 6'(tail + count);
           end else begin
             entry.word = cmpl_word(id, KIND_LOAD, 1'b1);
@@ -411,15 +412,22 @@ package mxu_tb_pkg;
           sent[4'(tag - pool[i].base)] = 1;
           pool[i].sent = sent;
           if (pool[i].sent == 9'((1 << pool[i].count) - 1)) begin
-            freed_t done;
-            done.count = pool[i].count;
-            done.sent = cycle;
-            recently_sent.push_back(done);
+            mark_sent(pool[i].base);
             pool.delete(i);
           end
           return;
         end
       fail($sformatf("bench sent tag %0d that no load owns", tag));
+    endfunction
+
+    static function void mark_sent(input bit [5:0] base);
+      foreach (window_loads[i])
+        if (window_loads[i].base == base && !window_loads[i].all_sent) begin
+          window_loads[i].all_sent = 1;
+          window_loads[i].sent = cycle;
+          return;
+        end
+      fail("bench window out of step");
     endfunction
 
     // COMPLETIONS AND BEATS

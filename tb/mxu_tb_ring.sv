@@ -33,6 +33,15 @@ module mxu_tb_ring
   bit [47:0] maybe [$];            // requests that may have been taken as the node left reset
   int        busy_grace;           // cycles after an answer in which busy is allowed
 
+  // TIMING AT 900 AND 100 MHZ
+  // An answer leaves in the first empty slot from 3 cycles after its
+  // request's slot, and the node takes a request again 6 cycles after it
+  // took the last one. The bench applies this only at those clock rates.
+  localparam int ANSWER_AFTER = 3;
+  localparam int NEXT_AFTER   = 6;
+  bit        idle_known;           // the last answer left on time
+  longint    idle_at;              // first slot the node must take
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -44,6 +53,7 @@ module mxu_tb_ring
     clk_since_rise = 100;
     pending = 0;
     busy_grace = 0;
+    idle_known = 0;
   end
 
   function automatic bit is_request(input bit [47:0] packet);
@@ -86,15 +96,23 @@ module mxu_tb_ring
     bit node_waking;
     bit clk_reset_sure;
     bit clk_reset_maybe;
+    bit exact;
+    bit strict;
     node_in_reset = ring_low_edges >= 3;
     node_waking = ring_low_edges > 0 || ring_since_rise <= 5;
     clk_reset_sure = clk_low_edges >= 5;
     clk_reset_maybe = clk_low_edges > 0 || clk_since_rise <= 6;
+    exact = period_ns > 1.1 && period_ns < 1.122;
+    strict = exact && idle_known && !pending && !clk_reset_maybe && !node_waking && maybe.size() == 0;
+
+    if (!out_valid && out_packet != '0)
+      bench::fail($sformatf("empty slot leaves with data %012h", out_packet));
 
     if (node_in_reset) begin
       if (out_valid)
         bench::fail($sformatf("ring_out_valid in ring reset, packet %012h", out_packet));
       pending = 0;
+      idle_known = 0;
       maybe.delete();
       return;
     end
@@ -108,6 +126,10 @@ module mxu_tb_ring
         end else if (clk_reset_sure) begin
           bench::fail($sformatf("request %012h taken while clk is in reset", sent_packet));
         end else begin
+          if (strict && ring_cycle < idle_at)
+            bench::fail($sformatf("request %012h taken %0d cycles after the last one", sent_packet,
+                                  ring_cycle - idle_at + NEXT_AFTER));
+          idle_known = 0;
           pending = 1;
           pending_packet = sent_packet;
           pending_at = ring_cycle;
@@ -115,8 +137,10 @@ module mxu_tb_ring
           maybe.delete();
         end
       end else if (out_packet == error_for(sent_packet, ERROR_BUSY)) begin
-        if (!(pending || busy_grace > 0 || maybe.size() > 0 || node_waking))
+        if (!(pending || busy_grace > 0 || maybe.size() > 0 || node_waking) || (strict && ring_cycle >= idle_at))
           bench::fail($sformatf("busy answer to %012h with the node idle", sent_packet));
+        if (clk_reset_sure)
+          bench::fail($sformatf("busy answer to %012h while clk is in reset, where code 1 wins", sent_packet));
         reply(out_packet);
       end else if (out_packet == error_for(sent_packet, ERROR_IN_RESET)) begin
         if (!(clk_reset_maybe || node_waking))
@@ -130,6 +154,10 @@ module mxu_tb_ring
         bench::fail($sformatf("packet %012h passed on as %b/%012h", sent_packet, out_valid, out_packet));
     end else if (out_valid) begin
       if (pending && answers(out_packet, pending_packet, pending_reset || clk_reset_maybe)) begin
+        if (exact && !pending_reset && !clk_reset_maybe && ring_cycle - pending_at < ANSWER_AFTER)
+          bench::fail($sformatf("answer %012h %0d cycles after its request", out_packet, ring_cycle - pending_at));
+        idle_known = ring_cycle - pending_at == ANSWER_AFTER && !pending_reset && !clk_reset_maybe;
+        idle_at = pending_at + NEXT_AFTER;
         pending = 0;
         busy_grace = 5;
         reply(out_packet);
@@ -139,6 +167,7 @@ module mxu_tb_ring
         foreach (maybe[i])
           if (!found && answers(out_packet, maybe[i], 1'b1)) begin
             found = 1;
+            idle_known = 0;
             maybe.delete();
             busy_grace = 5;
             reply(out_packet);
@@ -146,6 +175,9 @@ module mxu_tb_ring
         if (!found)
           bench::fail($sformatf("unexpected packet %012h in an empty slot", out_packet));
       end
+    end else if (exact && pending && !pending_reset && !clk_reset_maybe && ring_cycle - pending_at >= ANSWER_AFTER) begin
+      bench::fail($sformatf("answer to %012h missed the empty slot %0d cycles after the request", pending_packet,
+                            ring_cycle - pending_at));
     end
 
     if (pending && clk_reset_maybe)
