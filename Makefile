@@ -144,8 +144,21 @@ test-checks: lane-sync
 	$(call expect_failure,settings_bad,$(OPENROAD) -python -exit scripts/check_floorplan.py mxu_lane $(PLACED) $(CASES)/settings_bad.json,FAIL layers: MAX_ROUTING_LAYER M7)
 	@echo "6 passed, 0 failed"
 
-# SIMULATION, MODELS AND CHECKS
-# The targets sim, model and check go here.
+# TEST COMMAND
+# Function checks of both levels with mutants, the lane through global
+# placement with its flow checks, and early sign-off on both levels.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# PROTOCOL MODELS
+# Outside CI: each Murphi model runs for up to five minutes.
+.PHONY: model
+model:
+	model/run.sh $(abspath $(BUILD))/model
+
+# OWN CHECKS
+-include tests/checks.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:

@@ -4,7 +4,6 @@
     "rtl/mxu_pkg.sv",
     "rtl/common/mxu_bank.sv",
     "rtl/common/mxu_icg.sv",
-    "rtl/common/mxu_rbuf_ram.sv",
     "rtl/common/mxu_sync2.sv",
     "rtl/lane/mxu_lane.sv",
     "rtl/lane/mxu_lane_acc.sv",
@@ -36,9 +35,9 @@
     "top": "mxu_tb",
     "files": [
       "rtl/mxu_pkg.sv",
+      "rtl/common/mxu_rbuf_ram.sv",
       "rtl/common/mxu_bank.sv",
       "rtl/common/mxu_icg.sv",
-      "rtl/common/mxu_rbuf_ram.sv",
       "rtl/common/mxu_sync2.sv",
       "rtl/top/mxu_aligner.sv",
       "rtl/top/mxu_broadcast.sv",

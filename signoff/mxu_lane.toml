@@ -21,3 +21,8 @@ sdc = ["flow/mxu_lane/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# The bench runs the whole top around the lane.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
