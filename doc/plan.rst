@@ -121,6 +121,26 @@ Lane pipeline
   ``wb_done`` pulses when both halves are written.
 * Up bundle registers, gated by their valids.
 
+MAC array sizes
+~~~~~~~~~~~~~~~
+
+``MACS_PER_LANE`` is ``4 D`` with ``D`` dot-product units of four products. A
+step always pairs one A group with one B group and gives the four dot
+products of a 2 by 2 tile. Only 16 is built. The other two sizes assign the
+operands as follows.
+
+* 16 (``D`` = 4): one step a cycle, one dot product of the tile on each unit.
+* 12 (``D`` = 3): three steps every four cycles. The three units take the
+  tile's dot products in order across step boundaries, so the fourth product
+  of step ``s`` shares a cycle with the first two of step ``s+1``. The
+  operand register holds two steps' A and B groups, and the lane starts a new
+  A step at most three cycles in four. The bundles do not change.
+* 20 (``D`` = 5): five steps every four cycles. Once in four cycles the lane
+  reads the A groups of two consecutive steps, which lie in consecutive banks,
+  and pops two B groups. The command then carries a second A step, and the B
+  broadcast widens to two groups a cycle, so the down bundle grows by 65 bits
+  and the sequencer's B run-ahead by one step.
+
 Load port
 ~~~~~~~~~
 
@@ -284,24 +304,36 @@ synchronizer's first stage. All chains are top ports, lane chains first.
 Sizes
 -----
 
-The sizes below are the plan's estimates and are replaced by the first
-synthesis.
+The plan's first estimates were 22,000 cells a lane and 16,000 at the top,
+104,000 in all. The first synthesis (run trial placement) gave 25,204 a lane
+and 43,826 at the top, 144,642 in all, with ``MACS_PER_LANE`` at 16. These
+replace the estimates. The top is the larger miss, for three reasons:
+
+* The 512-bit aligner with its hold and align registers is 11,400 cells.
+* The four store quarter FIFOs hold 8 beats of 128 bits each, 4,096
+  flip-flops, because 8 store credits cover the store read loop.
+* The B reorder buffer and broadcast registers take 5,100 cells.
+
+Twelve MACs a lane would save about 2,700 cells a lane and still leave the
+design about 30% over the first plan, so the parameter stays at 16.
 
 =================================  ======  =======================================
 unit                               cells   note
 =================================  ======  =======================================
-lane MAC array                     9,000   16 products of 8 by 8, three stages
+lane MAC array and accumulators    10,900  16 products of 8 by 8, three stages
 lane bank controllers, read select 6,000
-lane command and B queues          2,500   8 commands, 16 B groups
-lane port registers and skid       2,500   also the feedthrough buffers
-lane other                         2,000
-top sequencer and tag window       3,500
-top scoreboard                     1,500
-top load path                      5,000   port, align and distribution registers
-top buffer control                 1,500
-top store collect                  3,000   four 8-entry quarter FIFOs
-top broadcast, ring and resets     1,500
+lane command and B queues          4,200   8 commands, 16 B groups
+lane port registers and skid       1,000   feedthrough buffers come at placement
+top aligner                        11,400
+top load path and buffer control   6,400
+top store collect                  10,000  four 8-entry quarter FIFOs
+top B broadcast                    5,100
+top sequencer and scoreboard       8,000
+top ring node, registers, resets   1,600
 =================================  ======  =======================================
+
+The lane's outline at 52% utilization of its cells and banks is 56.4 by
+150.7 um. The spine is 84.5 um wide, and the die is 326.2 by 163.1 um.
 
 Floorplan
 ---------

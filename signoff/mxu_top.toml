@@ -31,3 +31,15 @@ name = "mxu_lane"
 lef = "build/mxu_lane-$rev/results/mxu_lane.lef"
 gds = "build/mxu_lane-$rev/results/6_final.gds"
 lib = { slow = "build/mxu_lane-$rev/results/mxu_lane_slow.lib", fast = "build/mxu_lane-$rev/results/mxu_lane_fast.lib", typical = "build/mxu_lane-$rev/results/mxu_lane_typ.lib" }
+
+# PORT DRIVERS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Scan ports are static in functional mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]

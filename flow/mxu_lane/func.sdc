@@ -56,8 +56,8 @@ set_input_delay {*}$outside -max 450 [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
 
 # Lane number
-# Tied to a constant in the top, so it arrives with the clock edge.
-set_input_delay {*}$outside -max 0 [get_ports {lane_id[*]}]
+# Tied to a constant in the top, so it arrives soon after the clock edge.
+set_input_delay {*}$outside -max 100 [get_ports {lane_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {lane_id[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

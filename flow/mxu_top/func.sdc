@@ -80,8 +80,8 @@ set_output_delay {*}$ring_side -max 4000 [get_ports {ring_out_valid ring_out_dat
 set_output_delay {*}$ring_side -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan
-# Static in functional mode, timed with no outside delay so that every path
-# stays constrained. Chain 27 belongs to the ring domain, and the enable
+# Static in functional mode, timed with a small outside delay so that every
+# path stays constrained. Chain 27 belongs to the ring domain, and the enable
 # reaches both domains.
 set clk_scan_in {}
 set clk_scan_out {}
@@ -89,11 +89,11 @@ for {set bit 0} {$bit < 27} {incr bit} {
   lappend clk_scan_in "scan_in\[$bit\]"
   lappend clk_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$outside -max 0 [get_ports [concat scan_en $clk_scan_in]]
+set_input_delay {*}$outside -max 200 [get_ports [concat scan_en $clk_scan_in]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $clk_scan_in]]
-set_input_delay {*}$ring_side -max 0 -add_delay [get_ports {scan_en scan_in[27]}]
+set_input_delay {*}$ring_side -max 200 -add_delay [get_ports {scan_en scan_in[27]}]
 set_input_delay {*}$ring_side -min 0 -add_delay [get_ports {scan_en scan_in[27]}]
-set_output_delay {*}$outside -max 0 [get_ports $clk_scan_out]
+set_output_delay {*}$outside -max 200 [get_ports $clk_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
-set_output_delay {*}$ring_side -max 0 [get_ports {scan_out[27]}]
+set_output_delay {*}$ring_side -max 200 [get_ports {scan_out[27]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[27]}]

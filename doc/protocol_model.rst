@@ -1,0 +1,341 @@
+Ordering models of the load path and the sequencer
+===================================================
+
+The load return path and the sequencer's scoreboard decide the order in which
+load lines, matrix reads, stores and accumulator writebacks reach the register
+file. We checked their ordering rules in two Murphi models before the RTL, at
+the smallest sizes at which requests collide. Both are cycle models, in which
+one rule firing is one ``clk`` edge, and the environment (dispatch, the cache,
+bank conflicts, lost write cycles) is free to choose at every edge.
+
+``make model`` runs them with Rumur (Debian package ``rumur``), compiles the
+verifiers with ``gcc -O2 -mcx16`` and writes everything to ``build/model``. It
+prints one line a run and ends with ``MODEL PASS``. Every rule that the models
+found necessary is also run broken, and that run must fail with the expected
+message, so each check is seen to catch a bad design. A failing run leaves its
+counterexample trace in ``build/model/NAME.log``.
+
+Load return model
+-----------------
+
+``model/load_return.m`` holds the spine load path of the design plan (Load
+path) and one lane's load port:
+
+* the sequencer queue with each load's tags, lines left, lines written and
+  registered hazard flag, and an abstract older access (a store or matrix
+  operation that reads or writes a register and finishes when the environment
+  says so)
+* the circular tag window, with ``disp_ready`` low while fewer tags are free
+  than a misaligned load takes
+* a cache that returns every tag once, in any order, from the cycle after its
+  dispatch, and holds a line until ``ld_ready`` takes it
+* the port register, tag decode, bypass select, the return buffer at the tag's
+  entry, the drain with ``ld_ready`` low for the read cycle, the align stage,
+  the hold register of the oldest misaligned load and the distribution register
+* the lane port register and two skid entries, the lane's registered
+  ``ld_ready`` and the top's registered copy of it, and a bank write that may
+  lose up to two consecutive cycles (the ECO case)
+
+============================  ==========  ==============
+size                          model       design
+============================  ==========  ==============
+register lines of a load      2           8
+tags of an aligned load       2           8
+tags of a misaligned load     3           9
+tag window, buffer entries    6           64
+queue entries                 3           8
+registers                     2           32
+lanes                         1           4
+============================  ==========  ==============
+
+Six tags are the fewest that hold two misaligned loads at once. The checks are:
+
+* ownership: a tag is allocated to one load at a time, a buffer entry holds
+  one line, a line's tag names the load that owns it, and a finished load
+  leaves no line, tag or buffer entry behind
+* data: the aligner combines memory lines ``L`` and ``L+1`` of the same load
+  into register line ``L``, and each register line is written once
+* order: no load line reaches the bank before an older load into the same
+  register has written all its lines, or before an older access to it is done
+* room: the port register and the lane skid never receive a line they cannot
+  hold
+* deadlock: from every state all micro-ops can still complete
+
+Covers show that the passing run reaches the cases of interest: tags wrapping
+around the window, two misaligned loads in flight, a drain read while the port
+register holds a line, a buffered misaligned line draining into the aligner,
+and the lane port register and both skid entries full.
+
+The model leaves out the line data itself (lines carry their load and memory
+line number), byte alignment, stray tags, resets and the other three lanes,
+which see the same lines in the same cycles.
+
+Sequencer model
+---------------
+
+``model/sequencer.m`` holds the sequencer and scoreboard of the design plan
+(Sequencer, Hazards) cycle by cycle, and two lanes:
+
+* the in-order queue with each entry's destination, pending lines, read
+  registers, reads-done credits, hazard flag and completion
+* the A cursor (matrix steps and store lines) and the B cursor (B reads), with
+  the bound on B reads ahead of steps and in flight, per-lane command credits
+  and store credits
+* line-granular read-after-write waits, the first-step wait on the
+  destination line, and the registered may-write flag of loads
+* the distribution register, each lane's load port with two skid entries and
+  registered ready, and the hold of a read that hits a line in the skid
+* each lane's command queue, B queue, two accumulator buffers, the MAC
+  pipeline depth (four cycles from read grant to writeback request), the write
+  port shared by load lines and writebacks, and ``wb_done``
+* the B reorder buffer and in-order broadcast, store reads and beats
+
+Each lane keeps, for every register line, which queue entry wrote it last. A
+read must see the latest older write in dispatch order, writes of one line must
+land in dispatch order, and a step must pop the B element group of its own
+step. The queue, command queues, B queues and skids must never overflow, and
+all micro-ops must be able to complete.
+
+============================  ===============  ===============  ==========
+size                          ``seq_stream``   ``seq_three``    design
+============================  ===============  ===============  ==========
+queue entries                 2, any stream    3, 3 micro-ops   8
+matrix steps                  1 or 2           1                1 to 16
+register lines                2                2                8
+registers                     2                2                32
+lanes                         2                2                4
+command slots a lane          3                3                8
+B steps ahead, B in flight    2, 2             2, 2             6, 8
+store credits                 2                none             8
+bank read conflicts           yes              no               yes
+============================  ===============  ===============  ==========
+
+Step ``s`` reads line ``s`` of ``vs1`` and line 0 of ``vs2``, and its B element
+group comes from lane ``s mod 2``, so B sources alternate between the lanes.
+The four banks of a lane are one write port, which makes a load line and a
+writeback meet in every cycle in which both are ready. In the ECO run the
+writeback may take the port in any such cycle and must take it after two lost
+cycles. This covers the ECO arbiter whatever the phase of its counters in the
+two banks of a line. ``seq_base`` is the base revision, where the load always
+wins.
+
+``seq_stream`` runs an endless stream with two entries in flight, so it sees
+every pair of micro-ops at every distance, with stores and bank conflicts.
+``seq_three`` is the smallest program in which one matrix operation's writeback
+delays a load line while a chained read of that line arrives, which takes three
+micro-ops in flight. Covers show that it reaches a chained step and an
+accumulating first step held for a line in a lane's skid, a load line waiting
+in one lane after the other lane has written it, a writeback taking the port
+from a waiting line, and a chained step leaving the sequencer as its line
+enters the lanes.
+
+The model shortens each up-bundle path (credit, ``wb_done``, B data) to one
+register and puts the broadcast B group straight into the B queues. A shorter
+notification only lets the sequencer act earlier, which is the harder case for
+the ordering checks. It also frees a queue entry only after the lanes have
+written all its lines, holds ``st_ready`` high, and grants both reads of a bank
+conflict together one cycle late.
+
+Results
+-------
+
+=================  =========  =======  ===============================================
+run                states     seconds  outcome
+=================  =========  =======  ===============================================
+load_return        436,802    54       pass
+load_tags_freed    118,736    2        fails: a tag is allocated to one load at a time
+load_hazard_wait   441,544    66       fails: deadlock
+load_any_misalign  12,833     0        fails: hold register
+load_drain_port    3,342      0        fails: port register overrun
+load_late_ready    60,998     1        fails: lane skid overflow
+load_three_lost    86,793     2        fails: lane skid overflow
+seq_stream         535,354    45       pass
+seq_base           518,934    40       pass
+seq_three          1,401,714  250      pass
+seq_b_behind       513,320    124      fails: deadlock
+seq_no_reorder     454,848    13       fails: a step pops another step's B group
+=================  =========  =======  ===============================================
+
+Seconds are for two threads, liveness included. The whole set, with
+generation and compilation, took 11 minutes 40 seconds. A failing run stops at
+the first error that a thread meets, so its state count changes from run to
+run.
+
+Findings
+--------
+
+Tags return to the window in order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note (VLOAD) frees a load's tags once all its lines are written.
+Counted that way, a younger load that completes first raises the free count
+while the window's tail is about to wrap onto an older load's tags. In the
+model, load A takes tags 0 and 1, load B tags 2 and 3, B's lines return and
+free its tags, and a misaligned load C is accepted with tags 4, 5 and 0 while
+A still owns tag 0. At full size seven misaligned loads take 63 tags, and the
+eighth takes tags 63 and 0 to 7 of the first.
+
+Rule: tags return to the window in dispatch order. A load's tags are free once
+all its lines and those of every older load are written, and the free count
+runs from the tail to the first tag of the oldest load still holding tags.
+
+Testbench case: dispatch seven VLOADs with offset 1 into ``v1`` to ``v7``
+(``tag_base`` 0, 9, ... 54). The cache returns every line of loads two to seven
+and holds back the nine lines of the first for 200 cycles. ``disp_ready`` must
+stay low and ``STATUS`` must read one free tag until the first load's lines
+arrive. Then an eighth misaligned load with ``tag_base`` 63 is accepted, and
+all eight registers end with their memory data.
+
+A step waits for its own B read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design plan (Sequencer) lets the B cursor run at most 6 steps ahead of the
+A cursor but does not stop it falling behind. In the model, matrix
+operation M1 writes line 0 of ``v1``, and M2 uses ``v1`` as ``vs2``. M2's B
+read waits for M1's result, but the A cursor sends M2's step anyway. Every lane
+then holds the step at the head of its command queue waiting for a B group,
+and the B read that would bring it sits behind the step. A command that
+carried both a step and that step's own B read would stop the same way in the
+lane that holds B, because a command waits as a whole while its step finds the
+B queue empty.
+
+Rule: the A cursor takes step ``s`` only after the command that carries the B
+read of step ``s`` has gone out.
+
+Testbench case: MMA 1 with ``vd`` = ``v8``, ``cslot`` 0, no ``acc`` and
+``steps_m1`` 0, then at once MMA 2 with ``vs2`` = ``v8``, ``bsel`` 0, ``vs1`` =
+``v2`` (loaded earlier), ``vd`` = ``v9`` and ``steps_m1`` 1. MMA 2 must
+complete with B taken from MMA 1's result. The broken rule hangs, so the
+watchdog ends the run.
+
+A chained read behind a delayed load line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan counts a line as written when it leaves the distribution register, and
+a lane holds a read that matches a line in its load port register or skid. In
+the ECO revision a line can wait in one lane's skid after the other lane has
+written it. ``seq_three`` reaches that state with a chained step and with an
+accumulating first step arriving, and every read returns the latest older
+write. The rule is safe in the model.
+
+Two limits of this result should be known. First, with only one writeback
+ahead of it a line waits one cycle, and the bank write bypass already gives the
+chained read the new data in that cycle. We ran ``seq_three`` once without the
+lane hold (with two command slots), and it still passed. So at this size the
+hold is exercised but not yet needed. It becomes necessary when two
+writebacks, or a writeback and a line ahead in the skid, delay the line by two
+cycles. That takes four micro-ops in flight, which is more than the model can
+finish in five minutes. Second, a matrix operation without ``acc`` reads nothing
+of its destination, so the lane does not hold its first step when the
+destination line is still in the skid. Its writeback reaches the bank at least
+six edges after the line enters the lane, and the line is written within five
+(two lines ahead of it and two lost cycles), so the load line still lands
+first. This rests on the MAC pipeline depth, and the model did not reach it.
+
+Rule: a line counts as written from the edge that loads the distribution
+register, because that register always hands its line to the lanes at the next
+edge. A chained command then reaches the lanes one edge after the line. If the
+MAC pipeline is ever shortened, the lane must also hold a first step whose
+destination line is in its skid, with or without ``acc``.
+
+Testbench case, ECO revision: two single-step matrix operations with
+destination line 0 of ``v8`` and of ``v12`` (banks 0 and 1 in every lane), then
+VLOAD ``v4`` whose lines the cache returns one a cycle (line 0 also in banks 0
+and 1), then at once an MMA with ``vs1`` = ``v4``. Repeat with bank conflicts in
+one lane. The chained MMA must see the loaded data.
+
+Rules confirmed by breaking them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A load that may not write keeps its lines in the buffer. If such a line waits
+  in the align stage instead, an older load into the same register can never
+  pass it. Testbench case: VLOAD ``v3`` aligned, then VLOAD ``v3`` with offset 8,
+  with the cache returning the second load's nine lines before the first
+  load's eight. Both complete in order and ``v3`` holds the second load's data.
+* Only the oldest misaligned load takes lines in order. Letting a second
+  misaligned load's line 0 through overwrites the hold register. The design
+  review (R3) already asks for the testbench run.
+* ``ld_ready`` is low in the cycle of a drain read. If it stays high, a line
+  arrives while the port register still holds the one the drain displaced.
+* The lane drops ``ld_ready`` at the edge after which a skid entry holds a line.
+  A lane that keeps it high with one skid entry in use receives a fourth line.
+  With the early drop, the two skid entries cover two consecutive cycles in
+  which the load write loses its banks, and three overflow them. The ECO
+  arbiter must therefore never make a load line lose more than two cycles in a
+  row. Testbench case, ECO revision: single-step matrix operations writing back
+  every few cycles while four VLOADs stream a line a cycle into the same banks.
+  Every load completes with its data.
+* B groups are broadcast in sequence order. Broadcast in arrival order, a lane
+  that a bank conflict delays returns step 0's group after another lane
+  returns step 1's, and the lanes pop the wrong group. The design review (R5)
+  already asks for the testbench run.
+
+Decisions made for the models
+-----------------------------
+
+The documents left these points open, and the models fix them as follows:
+
+* The distribution register presents each line for one cycle. While any
+  registered lane ready is low, the aligner does not load it and the align
+  stage holds, so a lane that lowers ``ld_ready`` still receives at most two
+  lines.
+* The oldest misaligned load in flight is the oldest misaligned load that still
+  has memory lines to send into the align stage. The next one may start while
+  the last line of the previous one is in the aligner.
+* The drain read is chosen at the edge before it, from the state that edge
+  leaves. If the align stage is held in that cycle, the read waits, and
+  ``ld_ready`` stays low until it is done. Among eligible buffered lines, the
+  oldest load's lowest line goes first.
+* A new queue entry starts with its may-write flag low. The cache may return a
+  tag from the cycle after the load's dispatch, so the tag table is written at
+  the dispatch edge.
+* A lane command waits as a whole while its step finds the B queue empty, no
+  accumulator buffer is free or a read hits its skid. Its reads are granted
+  together, one cycle late after a bank conflict.
+* The sequencer builds each command from the next A cursor item and the next B
+  cursor item. Either may go alone.
+* A store's or matrix operation's reads are done when every lane has returned
+  as many credits as it had outstanding when the entry's last command went out.
+
+Proposed changes to the specification
+-------------------------------------
+
+* Interface note, VLOAD: replace "A load's tags are freed once all of its
+  register lines have been written" with "Tags return to the window in
+  dispatch order. A load's tags are freed once all of its register lines, and
+  those of every older load, have been written." The ``STATUS`` free-tag count
+  and ``disp_ready`` follow the same rule.
+* Design plan, Sequencer: after the cursor paragraph, add "The A cursor takes
+  step s of a matrix operation only after the command that carries the B read
+  of step s has gone out."
+* Design plan, Load path: replace "The distribution register holds when any
+  lane's registered ``ld_ready`` is low" with "While any lane's registered
+  ``ld_ready`` is low, the aligner does not load the distribution register and
+  the align stage holds its line. The distribution register presents each line
+  for one cycle, and the hazard check counts the line as written from then on."
+* Design plan, Load port: add "A lane lowers ``ld_ready`` at the edge after
+  which a skid entry holds a line. The skid then covers two consecutive cycles
+  in which the load write loses its banks, and the write arbiter never makes a
+  load line lose more than two in a row."
+* Design plan, Load path: define the oldest misaligned load in flight as the
+  oldest misaligned load that still has memory lines to send to the align
+  stage. Add "If the align stage is held in the cycle of a drain read, the read
+  waits and ``ld_ready`` stays low until it is done."
+
+Spec questions
+--------------
+
+* A load completes when its lines have left the spine. In the ECO revision a
+  line may then still wait in a lane's skid. Later reads of it are held in the
+  lane, so the completion order is still safe. The interface note
+  (Completions) should say so.
+* Once tags return in order, a completed load's tags are not yet free, and a
+  second line for one of them must be dropped as stray rather than buffered.
+  The interface note (VLOAD) should define a stray line as one whose tag is free
+  or whose line was already taken.
+* With two lanes taking turns as B source, the B queue never held more than two
+  groups, so the model says nothing about the plan's depth of 16 for four
+  lanes. Likewise a destination line cleared on the first lane's ``wb_done``
+  instead of the last stayed correct at this size, because the lagging lane
+  could not fall far enough behind. Both rest on the sizing argument in the
+  plan and on the testbench.

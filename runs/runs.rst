@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(setup) and the fast corner (hold), in ps. Placement runs use ideal clocks and
+placement parasitics, and paths through the SRAMs rest on their typical-only
+views, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane-place-1
+     - 40966d1
+     - global placement
+     - +22.8
+     - 0
+     - +4.1
+     - 1
+     - not routed
+     - 8,493 die, 3,149 cells after synthesis
+     - :doc:`trial-placement`
+   * - top-place-1
+     - 40966d1
+     - global placement
+     - -164.3
+     - -24,804
+     - -13.8
+     - 458
+     - not routed
+     - 53,190 die, 5,931 cells after synthesis
+     - :doc:`trial-placement`
