@@ -90,6 +90,7 @@ module mxu_sequencer
   } entry_t;
 
   localparam logic [6:0] TAGS_FOR_DISPATCH = 7'(NUM_TAGS - 9);
+  localparam logic [6:0] TAGS_BEHIND_LOAD  = 7'(NUM_TAGS - 18);
   localparam int         MAX_AHEAD         = B_AHEAD;
   localparam int         AHEAD_BITS        = $clog2(MAX_AHEAD + 1);
 
@@ -110,6 +111,10 @@ module mxu_sequencer
 
   // dispatch
   logic                            disp_fire;
+  logic                            disp_load;
+  logic                            hold_valid;
+  logic [35:0]                     hold_uop;
+  logic                            hold_clk;
   logic [2:0]                      new_opcode;
   logic                            new_load_op;
   logic                            new_store_op;
@@ -123,6 +128,8 @@ module mxu_sequencer
   logic [3:0]                      queue_count_next;
   logic                            cmpl_valid_next;
   logic [3:0]                      occupancy_next;
+  logic                            room_next;
+  logic                            tags_free_next;
   logic                            pop;
   logic [QUEUE_DEPTH-1:0]          release_mask;
   logic                            release_any;
@@ -183,50 +190,76 @@ module mxu_sequencer
   logic                            cmd_clk;
   logic                            cmpl_clk;
 
+  // DISPATCH REGISTER
+  // The port only feeds this register and the ready logic, and the
+  // registered micro-op is allocated in the next cycle, so it always
+  // decodes against the tag tail of every older load.
+  assign disp_fire = disp_valid & disp_ready;
+  assign disp_load = disp_fire & disp_uop[2:0] == OP_VLOAD;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= disp_fire;
+    end
+  end
+
+  mxu_icg u_hold_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (disp_fire),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_uop <= disp_uop;
+  end
+
   // DISPATCH DECODE
-  assign disp_fire     = disp_valid & disp_ready;
-  assign new_opcode    = disp_uop[2:0];
+  assign new_opcode    = hold_uop[2:0];
   assign new_load_op   = new_opcode == OP_VLOAD;
   assign new_store_op  = new_opcode == OP_VSTORE;
   assign new_mma_op    = new_opcode == OP_MMA;
-  assign new_tag_match = disp_uop[21:16] == tag_tail;
-  assign new_tag_count = disp_uop[27:22] != 6'd0 ? 4'd9 : 4'd8;
+  assign new_tag_match = hold_uop[21:16] == tag_tail;
+  assign new_tag_count = hold_uop[27:22] != 6'd0 ? 4'd9 : 4'd8;
 
   always_comb begin
-    new_entry.id         = disp_uop[10:3];
+    new_entry.id         = hold_uop[10:3];
     new_entry.kind       = (new_load_op | new_store_op | new_mma_op) ? new_opcode[1:0] : 2'd0;
     new_entry.error      = ~(new_load_op | new_store_op | new_mma_op) | (new_load_op & ~new_tag_match);
     new_entry.load       = new_load_op & new_tag_match;
     new_entry.store      = new_store_op;
     new_entry.mma        = new_mma_op;
-    new_entry.vd         = disp_uop[15:11];
-    new_entry.vs1        = disp_uop[20:16];
-    new_entry.vs2        = disp_uop[25:21];
-    new_entry.bsel       = disp_uop[27:26];
-    new_entry.cslot      = disp_uop[30:28];
-    new_entry.acc        = disp_uop[31];
-    new_entry.steps_m1   = disp_uop[35:32];
-    new_entry.base       = disp_uop[21:16];
-    new_entry.offset     = disp_uop[27:22];
+    new_entry.vd         = hold_uop[15:11];
+    new_entry.vs1        = hold_uop[20:16];
+    new_entry.vs2        = hold_uop[25:21];
+    new_entry.bsel       = hold_uop[27:26];
+    new_entry.cslot      = hold_uop[30:28];
+    new_entry.acc        = hold_uop[31];
+    new_entry.steps_m1   = hold_uop[35:32];
+    new_entry.base       = hold_uop[21:16];
+    new_entry.offset     = hold_uop[27:22];
     new_entry.mma_number = mma_count;
   end
 
-  assign alloc            = disp_fire;
+  assign alloc            = hold_valid;
   assign alloc_slot       = queue_tail;
   assign alloc_store      = new_store_op;
   assign alloc_vd         = new_entry.vd;
   assign alloc_vs1        = new_entry.vs1;
   assign alloc_vs2        = new_entry.vs2;
-  assign alloc_load       = disp_fire & new_entry.load;
+  assign alloc_load       = hold_valid & new_entry.load;
   assign alloc_misaligned = new_entry.offset != 6'd0;
-  assign queue_busy       = queue_count != 4'd0 | disp_fire;
+  assign queue_busy       = queue_count != 4'd0 | hold_valid;
 
-  assign ev_illegal      = disp_fire & ~(new_load_op | new_store_op | new_mma_op);
-  assign ev_tag_mismatch = disp_fire & new_load_op & ~new_tag_match;
+  assign ev_illegal      = hold_valid & ~(new_load_op | new_store_op | new_mma_op);
+  assign ev_tag_mismatch = hold_valid & new_load_op & ~new_tag_match;
 
   // ENTRY FIELDS
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    assign entry_alloc[e] = disp_fire & queue_tail == 3'(e);
+    assign entry_alloc[e] = hold_valid & queue_tail == 3'(e);
 
     mxu_icg u_entry_gate (
       .clk       (clk),
@@ -405,14 +438,18 @@ module mxu_sequencer
 
   // QUEUE POINTERS
   assign pop              = entry_valid[queue_head] & entry_done[queue_head] & (~cmpl_valid | cmpl_ready);
-  assign queue_count_next = queue_count + {3'd0, disp_fire} - {3'd0, pop};
+  assign queue_count_next = queue_count + {3'd0, hold_valid} - {3'd0, pop};
   assign cmpl_valid_next  = pop | (cmpl_valid & ~cmpl_ready);
 
   // A micro-op counts against the queue until its completion is taken, so
-  // the completion register takes one of the 8 places.
+  // the dispatch and completion registers each take one of the 8 places.
+  // A load entering the dispatch register reserves 9 tags until it is
+  // allocated. The port only selects between precomputed limits.
   assign occupancy_next   = queue_count_next + {3'd0, cmpl_valid_next};
   assign tags_used_next   = tags_used + (alloc_load ? {3'd0, new_tag_count} : 7'd0)
                           - (release_any ? {3'd0, release_count} : 7'd0);
+  assign room_next        = disp_fire ? occupancy_next < 4'(QUEUE_DEPTH - 1) : occupancy_next < 4'(QUEUE_DEPTH);
+  assign tags_free_next   = disp_load ? tags_used_next <= TAGS_BEHIND_LOAD : tags_used_next <= TAGS_FOR_DISPATCH;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -425,16 +462,16 @@ module mxu_sequencer
       disp_ready  <= 1'b0;
     end else begin
       queue_head  <= queue_head + {2'd0, pop};
-      queue_tail  <= queue_tail + {2'd0, disp_fire};
+      queue_tail  <= queue_tail + {2'd0, hold_valid};
       queue_count <= queue_count_next;
       tag_head    <= tag_head + (release_any ? {2'd0, release_count} : 6'd0);
       tag_tail    <= tag_tail + (alloc_load ? {2'd0, new_tag_count} : 6'd0);
       tags_used   <= tags_used_next;
-      disp_ready  <= occupancy_next < 4'(QUEUE_DEPTH) & tags_used_next <= TAGS_FOR_DISPATCH;
+      disp_ready  <= room_next & tags_free_next;
     end
   end
 
-  assign stat_queue     = queue_count + {3'd0, cmpl_valid};
+  assign stat_queue     = queue_count + {3'd0, hold_valid} + {3'd0, cmpl_valid};
   assign stat_free_tags = 7'(NUM_TAGS) - tags_used;
 
   // COMPLETION REGISTER
@@ -574,7 +611,7 @@ module mxu_sequencer
         lane_credit[l] <= lane_credit[l] + {3'd0, lane_cmd_credit[l]} - {3'd0, send};
         wb_count[l]    <= wb_count[l] + {3'd0, lane_wb_done[l]};
       end
-      mma_count    <= mma_count + {3'd0, disp_fire & new_mma_op};
+      mma_count    <= mma_count + {3'd0, hold_valid & new_mma_op};
       cmd_count    <= cmd_count + {3'd0, send};
       line_count   <= line_count + {3'd0, a_line_send};
       store_credit <= store_credit + {3'd0, beat_taken} - {3'd0, a_line_send};
