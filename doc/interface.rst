@@ -239,7 +239,7 @@ address     name             access  reset   content
 1           ``CONTROL``      RW      0       bit 0 ``count_en``; bit 1 ``clear``, reads 0;
                                              bit 2 ``clear_status``, reads 0;
                                              other bits read 0
-2           ``STATUS``       RO      0       ``[3:0]`` queue occupancy, ``[10:4]`` free tags,
+2           ``STATUS``       RO      0       ``[3:0]`` micro-ops held, ``[10:4]`` free tags,
                                              bit 16 ``illegal_op``, bit 17 ``tag_mismatch``,
                                              bit 18 ``stray_tag``
 3           ``CYCLES``       RO      0       ``clk`` cycles while ``count_en``
@@ -249,6 +249,10 @@ address     name             access  reset   content
 7           ``COMPLETIONS``  RO      0       completions taken while ``count_en``
 8 to 15     --               --      --      read 0, writes ignored
 ==========  ===============  ======  ======  ===================================================
+
+The micro-ops held are those accepted whose completion has not been taken,
+at most 8. The free-tag field does not yet count a load accepted in the
+previous cycle.
 
 Writing 1 to ``clear`` zeroes the counters of addresses 3 to 7, and an event
 in the same cycle is not counted. Writing 1 to ``clear_status`` clears the

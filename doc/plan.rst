@@ -154,9 +154,13 @@ revision touches only ``mxu_lane_wrarb``.
 Sequencer
 ---------
 
-The queue holds 8 micro-ops from dispatch until their completion is taken, and
-completes them in order. ``disp_ready`` is registered, low when the queue is
-full or fewer than 9 tags are free.
+A dispatched micro-op is first captured in a dispatch register, and decode,
+tag allocation and the hazard comparisons start from that register in the
+next cycle, because the port's 500 ps budget leaves no room for them. The
+dispatch register, the queue and the completion register hold at most 8
+micro-ops from dispatch until their completion is taken, and complete them in
+order. ``disp_ready`` is registered, low when 8 are held or fewer than 9 tags
+would be free, counting 9 for a load in the dispatch register.
 
 Each entry keeps the register it writes with a mask of lines still to be
 written, the registers it reads, whether its reads are done, and whether it is
