@@ -158,3 +158,34 @@ Second review
        the integration notes give that latency as a balancing requirement for
        the neighbouring registers.
      - timing sign-off of the port budgets; integration notes
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - A load line needs the write ports of two banks. If the second
+       revision's arbiter counted lost cycles per bank, writebacks to the two
+       banks in turn could withhold the line four cycles in a row, and the
+       two skid entries would overflow.
+     - high
+     - The second revision's guarantee is stated for the load line as a
+       whole: at most two withheld cycles in a row, then the line is written.
+     - load port test (``make check-ldport``); the second revision's bench
+       runs, not built yet
+   * - R19
+     - With A and B in one bank of the lane that holds B, the B read of a
+       later step and the A read of the current step collide often, and a
+       stream of such operations ran at 73 to 82% of peak in a directed test.
+     - medium
+     - None in the RTL yet. The interface states the lost cycle, and the
+       workload chooses registers whose groups do not collide.
+     - bench ``test=conflict`` checks the results, not the rate
