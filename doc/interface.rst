@@ -107,8 +107,9 @@ at any time after the load's dispatch, and may interleave the tags of
 different loads.
 
 A load whose ``tag_base`` differs from the tail allocates no tags, writes
-nothing, and completes with the error bit set. A line whose tag belongs to no
-load in flight is accepted and dropped, and sets a status bit.
+nothing, and completes with the error bit set. A line whose tag is free, or whose
+load has already taken that tag's line, is accepted and dropped, and sets a
+status bit.
 
 VSTORE
 ~~~~~~

@@ -149,7 +149,9 @@ and the bank write arbiters in ``mxu_lane_wrarb``. Both are kept as their own
 hierarchy through synthesis, with the write grant a port between them, so that
 the skid and ``ld_ready`` logic stay in the netlist although the base
 revision never lowers ``ld_ready``. The functional change of the second
-revision touches only ``mxu_lane_wrarb``.
+revision touches only ``mxu_lane_wrarb``. A lane lowers ``ld_ready`` at the edge after which
+a skid entry holds a line, and raises it when its port register and skid hold
+at most one line.
 
 Sequencer
 ---------
@@ -172,7 +174,10 @@ has returned the credit of its last command.
 Two cursors walk the queue in order and build the commands. The A cursor
 takes matrix steps and store lines. The B cursor takes the B reads of matrix
 steps, at most 6 steps ahead of the A cursor and with at most 8 B reads
-between command and broadcast. A command goes out when all four lanes have a
+between command and broadcast. The A cursor takes step ``s`` of a matrix
+operation only after the command that carries the B read of step ``s`` has
+gone out, because a lane whose queue head waits for a B group that is read
+behind it would never move. A command goes out when all four lanes have a
 credit. A store line also needs one of the 8 store credits.
 
 Hazards
@@ -221,12 +226,14 @@ cycle ahead, and ``ld_ready`` is low for the cycle of the read, so the port
 register holds any line that arrives meanwhile.
 
 The aligner keeps the previous line of the oldest misaligned load in a hold
-register. Memory line 0 only fills the hold register, and memory line ``i``
+register. The oldest misaligned load is the oldest one that still has memory
+lines to send to the align stage. Memory line 0 only fills the hold register, and memory line ``i``
 then gives register line ``i - 1``. Aligned lines pass with a zero shift.
 
-The distribution register holds when any lane's registered ``ld_ready`` is
-low. A line counts as written, for the scoreboard, when it leaves the
-distribution register. Tags are released in window order once a load's last
+While any lane's registered ``ld_ready`` is low, the aligner does not load
+the distribution register and the align stage holds its line. The
+distribution register presents each line for one cycle, and the hazard check
+counts the line as written from then on. Tags are released in window order once a load's last
 line has left. A drain whose line cannot land because the align register is
 held is cancelled and picked again, and no drain starts while any lane's
 ``ld_ready`` copy is low.

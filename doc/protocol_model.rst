@@ -30,8 +30,10 @@ path) and one lane's load port:
 * a cache that returns every tag once, in any order, from the cycle after its
   dispatch, and holds a line until ``ld_ready`` takes it
 * the port register, tag decode, bypass select, the return buffer at the tag's
-  entry, the drain with ``ld_ready`` low for the read cycle, the align stage,
-  the hold register of the oldest misaligned load and the distribution register
+  entry, the drain with ``ld_ready`` low for the read cycle (cancelled when the
+  align register is held, and never started while a lane's ready copy is low),
+  the align stage, the hold register of the oldest misaligned load and the
+  distribution register
 * the lane port register and two skid entries, the lane's registered
   ``ld_ready`` and the top's registered copy of it, and a bank write that may
   lose up to two consecutive cycles (the ECO case)
@@ -63,8 +65,8 @@ Six tags are the fewest that hold two misaligned loads at once. The checks are:
 
 Covers show that the passing run reaches the cases of interest: tags wrapping
 around the window, two misaligned loads in flight, a drain read while the port
-register holds a line, a buffered misaligned line draining into the aligner,
-and the lane port register and both skid entries full.
+register holds a line, a cancelled drain, a buffered misaligned line draining
+into the aligner, and the lane port register and both skid entries full.
 
 The model leaves out the line data itself (lines carry their load and memory
 line number), byte alignment, stray tags, resets and the other three lanes,
@@ -87,7 +89,7 @@ Sequencer model
   registered ready, and the hold of a read that hits a line in the skid
 * each lane's command queue, B queue, two accumulator buffers, the MAC
   pipeline depth (four cycles from read grant to writeback request), the write
-  port shared by load lines and writebacks, and ``wb_done``
+  port that load lines and writebacks compete for, and ``wb_done``
 * the B reorder buffer and in-order broadcast, store reads and beats
 
 Each lane keeps, for every register line, which queue entry wrote it last. A
@@ -104,8 +106,8 @@ matrix steps                  1 or 2           1                1 to 16
 register lines                2                2                8
 registers                     2                2                32
 lanes                         2                2                4
-command slots a lane          3                3                8
-B steps ahead, B in flight    2, 2             2, 2             6, 8
+command slots a lane          3                2                8
+B steps ahead, B in flight    2, 2             2, 1             6, 8
 store credits                 2                none             8
 bank read conflicts           yes              no               yes
 ============================  ===============  ===============  ==========
@@ -139,27 +141,27 @@ conflict together one cycle late.
 Results
 -------
 
-=================  =========  =======  ===============================================
-run                states     seconds  outcome
-=================  =========  =======  ===============================================
-load_return        436,802    54       pass
-load_tags_freed    118,736    2        fails: a tag is allocated to one load at a time
-load_hazard_wait   441,544    66       fails: deadlock
-load_any_misalign  12,833     0        fails: hold register
-load_drain_port    3,342      0        fails: port register overrun
-load_late_ready    60,998     1        fails: lane skid overflow
-load_three_lost    86,793     2        fails: lane skid overflow
-seq_stream         535,354    45       pass
-seq_base           518,934    40       pass
-seq_three          1,401,714  250      pass
-seq_b_behind       513,320    124      fails: deadlock
-seq_no_reorder     454,848    13       fails: a step pops another step's B group
-=================  =========  =======  ===============================================
+=================  =======  =======  ===============================================
+run                states   seconds  outcome
+=================  =======  =======  ===============================================
+load_return        484,444  59       pass
+load_tags_freed    68,798   1        fails: a tag is allocated to one load at a time
+load_hazard_wait   469,744  77       fails: deadlock
+load_any_misalign  12,466   0        fails: hold register
+load_drain_port    2,397    0        fails: port register overrun
+load_late_ready    340,335  13       fails: lane skid overflow
+load_three_lost    73,657   2        fails: lane skid overflow
+seq_stream         535,354  56       pass
+seq_base           518,934  50       pass
+seq_three          753,163  130      pass
+seq_b_behind       513,320  146      fails: deadlock
+seq_no_reorder     496,779  18       fails: a step pops another step's B group
+=================  =======  =======  ===============================================
 
 Seconds are for two threads, liveness included. The whole set, with
-generation and compilation, took 11 minutes 40 seconds. A failing run stops at
-the first error that a thread meets, so its state count changes from run to
-run.
+generation and compilation, took 11 minutes 52 seconds on a shared machine. A
+failing run stops at the first error that a thread meets, so its state count
+changes from run to run.
 
 Findings
 --------
@@ -167,17 +169,16 @@ Findings
 Tags return to the window in order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface note (VLOAD) frees a load's tags once all its lines are written.
-Counted that way, a younger load that completes first raises the free count
-while the window's tail is about to wrap onto an older load's tags. In the
-model, load A takes tags 0 and 1, load B tags 2 and 3, B's lines return and
-free its tags, and a misaligned load C is accepted with tags 4, 5 and 0 while
-A still owns tag 0. At full size seven misaligned loads take 63 tags, and the
-eighth takes tags 63 and 0 to 7 of the first.
+An earlier version of the interface note freed a load's tags once all its
+lines were written. Counted that way, a younger load that completes first raises the
+free count while the window's tail is about to wrap onto an older load's tags.
+In the model, load A takes tags 0 and 1, load B tags 2 and 3, B's lines return
+and free its tags, and a misaligned load C is accepted with tags 4, 5 and 0
+while A still owns tag 0. At full size seven misaligned loads take 63 tags, and
+the eighth takes tags 63 and 0 to 7 of the first.
 
-Rule: tags return to the window in dispatch order. A load's tags are free once
-all its lines and those of every older load are written, and the free count
-runs from the tail to the first tag of the oldest load still holding tags.
+Rule, now in the interface note (VLOAD): tags are freed in window order, so the
+free tags are always the run that follows the tail.
 
 Testbench case: dispatch seven VLOADs with offset 1 into ``v1`` to ``v7``
 (``tag_base`` 0, 9, ... 54). The cache returns every line of loads two to seven
@@ -220,8 +221,9 @@ write. The rule is safe in the model.
 
 Two limits of this result should be known. First, with only one writeback
 ahead of it a line waits one cycle, and the bank write bypass already gives the
-chained read the new data in that cycle. We ran ``seq_three`` once without the
-lane hold (with two command slots), and it still passed. So at this size the
+chained read the new data in that cycle. We ran the three-micro-op
+configuration once without the lane hold (two command slots, two B reads in
+flight), and it still passed. So at this size the
 hold is exercised but not yet needed. It becomes necessary when two
 writebacks, or a writeback and a line ahead in the skid, delay the line by two
 cycles. That takes four micro-ops in flight, which is more than the model can
@@ -260,9 +262,10 @@ Rules confirmed by breaking them
 * The lane drops ``ld_ready`` at the edge after which a skid entry holds a line.
   A lane that keeps it high with one skid entry in use receives a fourth line.
   With the early drop, the two skid entries cover two consecutive cycles in
-  which the load write loses its banks, and three overflow them. The ECO
-  arbiter must therefore never make a load line lose more than two cycles in a
-  row. Testbench case, ECO revision: single-step matrix operations writing back
+  which the load write loses its banks, and three overflow them. This is the
+  skid contract of the design plan (Lane bundles) and design review R18, which
+  the plan does not yet tie to a rule for lowering ``ld_ready``. Testbench
+  case, ECO revision: single-step matrix operations writing back
   every few cycles while four VLOADs stream a line a cycle into the same banks.
   Every load completes with its data.
 * B groups are broadcast in sequence order. Broadcast in arrival order, a lane
@@ -283,12 +286,11 @@ The documents left these points open, and the models fix them as follows:
   has memory lines to send into the align stage. The next one may start while
   the last line of the previous one is in the aligner.
 * The drain read is chosen at the edge before it, from the state that edge
-  leaves. If the align stage is held in that cycle, the read waits, and
-  ``ld_ready`` stays low until it is done. Among eligible buffered lines, the
-  oldest load's lowest line goes first.
-* A new queue entry starts with its may-write flag low. The cache may return a
-  tag from the cycle after the load's dispatch, so the tag table is written at
-  the dispatch edge.
+  leaves, and only when every lane's ready copy was high in the cycle of the
+  choice. The port is busy in the read cycle even when the read is cancelled.
+  Among eligible buffered lines, the oldest load's lowest line goes first.
+* A new queue entry starts with its may-write flag low. In the model the cache
+  returns a tag from the cycle after its entry appears in the queue.
 * A lane command waits as a whole while its step finds the B queue empty, no
   accumulator buffer is free or a read hits its skid. Its reads are granted
   together, one cycle late after a bank conflict.
@@ -300,11 +302,6 @@ The documents left these points open, and the models fix them as follows:
 Proposed changes to the specification
 -------------------------------------
 
-* Interface note, VLOAD: replace "A load's tags are freed once all of its
-  register lines have been written" with "Tags return to the window in
-  dispatch order. A load's tags are freed once all of its register lines, and
-  those of every older load, have been written." The ``STATUS`` free-tag count
-  and ``disp_ready`` follow the same rule.
 * Design plan, Sequencer: after the cursor paragraph, add "The A cursor takes
   step s of a matrix operation only after the command that carries the B read
   of step s has gone out."
@@ -314,25 +311,27 @@ Proposed changes to the specification
   the align stage holds its line. The distribution register presents each line
   for one cycle, and the hazard check counts the line as written from then on."
 * Design plan, Load port: add "A lane lowers ``ld_ready`` at the edge after
-  which a skid entry holds a line. The skid then covers two consecutive cycles
-  in which the load write loses its banks, and the write arbiter never makes a
-  load line lose more than two in a row."
+  which a skid entry holds a line, and raises it when its port register and
+  skid hold at most one line."
 * Design plan, Load path: define the oldest misaligned load in flight as the
   oldest misaligned load that still has memory lines to send to the align
-  stage. Add "If the align stage is held in the cycle of a drain read, the read
-  waits and ``ld_ready`` stays low until it is done."
+  stage.
 
 Spec questions
 --------------
 
-* A load completes when its lines have left the spine. In the ECO revision a
-  line may then still wait in a lane's skid. Later reads of it are held in the
-  lane, so the completion order is still safe. The interface note
-  (Completions) should say so.
-* Once tags return in order, a completed load's tags are not yet free, and a
-  second line for one of them must be dropped as stray rather than buffered.
-  The interface note (VLOAD) should define a stray line as one whose tag is free
-  or whose line was already taken.
+* A load completes when its lines have entered the lanes. In the ECO revision
+  a line may then still wait in a lane's skid. Later reads of it are held in
+  the lane, so the models found this safe.
+* With tags freed in window order, a completed load's tags are not yet free,
+  and a second line for one of them must be dropped as stray rather than
+  buffered. The interface note (Ordering) should define a stray line as one
+  whose tag is free or whose line was already taken.
+* The dispatch register of the design plan (Sequencer) allocates tags one cycle
+  after the dispatch transfer. The interface lets the cache return a tag at any
+  time after dispatch, so a line can reach tag decode at the edge after the
+  transfer. The tag table must be written by then, or that line is taken for a
+  stray.
 * With two lanes taking turns as B source, the B queue never held more than two
   groups, so the model says nothing about the plan's depth of 16 for four
   lanes. Likewise a destination line cleared on the first lane's ``wb_done``

@@ -1,15 +1,15 @@
 const
-  LINES          : 2;      -- register lines of a load
-  TAGS           : 6;      -- tag window, and entries of the return buffer
-  SLOTS          : 3;      -- sequencer queue entries
-  REGISTERS      : 2;
-  SKID           : 2;      -- lane skid entries behind the lane port register
-  READY_LIMIT    : 1;      -- lane ready stays high while it holds at most this many lines
-  MAX_LOST       : 2;      -- consecutive cycles a lane load write may lose its bank
-  TAGS_IN_ORDER     : true;   -- tags return to the window in dispatch order
-  WAIT_IN_BUFFER    : true;   -- a load that may not write keeps its lines in the buffer
-  OLDEST_MISALIGNED : true;   -- only the oldest misaligned load takes lines
-  DRAIN_HOLDS_PORT  : true;   -- ld_ready is low in the cycle of a drain read
+  LINES             : 2;       -- register lines of a load
+  TAGS              : 6;       -- tag window, and entries of the return buffer
+  SLOTS             : 3;       -- sequencer queue entries
+  REGISTERS         : 2;
+  SKID              : 2;       -- lane skid entries behind the lane port register
+  READY_LIMIT       : 1;       -- lane ready stays high while it holds at most this many lines
+  MAX_LOST          : 2;       -- consecutive cycles a lane load write may lose its bank
+  TAGS_IN_ORDER     : true;    -- tags return to the window in dispatch order
+  WAIT_IN_BUFFER    : true;    -- a load that may not write keeps its lines in the buffer
+  OLDEST_MISALIGNED : true;    -- only the oldest misaligned load takes lines
+  DRAIN_HOLDS_PORT  : true;    -- ld_ready is low in the cycle of a drain read
 
 type
   slot_t      : 0 .. SLOTS - 1;     -- queue position, 0 is the oldest
@@ -97,7 +97,7 @@ var
   lane_ready   : boolean;
   lost         : lost_t;
 
--- QUEUE HELPERS
+-- QUEUE FUNCTIONS
 function tags_of(s : slot_t) : tag_count_t;
 begin
   if queue[s].kind = ALIGNED then
@@ -217,8 +217,8 @@ begin
 end;
 
 -- RETIREMENT
--- The oldest entry leaves; the others move up one position and the tags
--- are renumbered from the oldest load, so that equal states compare equal.
+-- The oldest entry leaves and the others move up one position. The tags are
+-- renumbered from the oldest load, so that equal states compare equal.
 procedure retire();
 var
   shift : tag_t;
@@ -377,6 +377,9 @@ begin
           end;
         end;
       end;
+      cover "a load's tags wrap around the window" tail_tag + LINES >= TAGS;
+      cover "two misaligned loads are in flight"
+        kind = MISALIGNED & exists s : slot_t do s < count & queue[s].kind = MISALIGNED end;
       tail_tag := (tail_tag + (kind = ALIGNED ? LINES : LINES + 1)) % TAGS;
     end;
   end;
@@ -414,7 +417,7 @@ begin
     advance := queue[align.data.slot].may_write;
   end;
   stage_free := !align.valid | advance;
-  read_now := drain.valid & stage_free;
+  read_now := drain.valid & stage_free;   -- else the drain is cancelled
   transfer := offer.valid & ld_ready;
   for s : slot_t do
     if s < count then
@@ -463,8 +466,9 @@ begin
     assert "a returned tag belongs to a load in flight" !isundefined(owner[port.tag]);
     assert "a tag names the load that owns it"
       owner[port.tag] = port.data.slot & tag_memory[port.tag] = port.data.memory;
-    if read_now then
+    if drain.valid then
       assert "the cache is held while the port register waits" !transfer;
+      cover "a drain read holds a line in the port register" true;
     else
       if stage_free & (queue[port.data.slot].may_write | !WAIT_IN_BUFFER) &
          line_in_order(port.data) then
@@ -474,6 +478,8 @@ begin
           queue[port.data.slot].next := queue[port.data.slot].next + 1;
         end;
       else
+        cover "a line waits in the buffer for an older access to its register"
+          !queue[port.data.slot].may_write;
         assert "a buffer entry holds one line at a time" !buffer[port.tag].valid;
         buffer[port.tag].valid := true;
         buffer[port.tag].data := port.data;
@@ -493,14 +499,17 @@ begin
   if read_now then
     assert "a drain reads a buffered line" buffer[drain.tag].valid;
     new_align := buffer[drain.tag];
+    cover "a buffered misaligned line drains into the aligner"
+      queue[new_align.data.slot].kind = MISALIGNED;
     if queue[new_align.data.slot].kind = MISALIGNED then
       queue[new_align.data.slot].next := queue[new_align.data.slot].next + 1;
     end;
     buffer[drain.tag].valid := false;
     undefine buffer[drain.tag].data;
-    drain.valid := false;
-    undefine drain.tag;
   end;
+  cover "a drain is cancelled because the align register is held" drain.valid & !read_now;
+  drain.valid := false;
+  undefine drain.tag;
 
   -- DISTRIBUTION REGISTER TO THE LANE
   if distribution.valid then
@@ -525,6 +534,7 @@ begin
     assert "the lane has room for every line sent to it" fill <= SKID;
     fifo[fill] := distribution.data;
     fill := fill + 1;
+    cover "the lane port register and both skid entries hold lines" fill = SKID + 1;
   end;
   ready_copy := lane_ready;
   lane_ready := fill <= READY_LIMIT;
@@ -567,7 +577,8 @@ begin
   end;
 
   -- DRAIN CHOICE FOR THE NEXT CYCLE
-  if !drain.valid then
+  -- No drain starts while a lane's ready copy is low.
+  if !blocked then
     chosen := false;
     for s : slot_t do
       for m : memory_t do

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: model/run.sh OUTPUT_FOLDER [RUN_NAME...]
 set -eu
 
 out=${1:?output folder}
@@ -7,6 +6,10 @@ shift
 here=$(cd "$(dirname "$0")" && pwd)
 threads=${MODEL_THREADS:-2}
 mkdir -p "$out"
+if ! command -v rumur > /dev/null; then
+  echo "MODEL FAIL: rumur is not installed (apt package rumur)"
+  exit 1
+fi
 
 # RUNS
 # name, model, constant overrides, expected outcome. A run that names a
@@ -22,7 +25,7 @@ load_late_ready    load_return  READY_LIMIT=2                   the lane has roo
 load_three_lost    load_return  MAX_LOST=3                      the lane has room for every line sent to it
 seq_stream         sequencer    -                               pass
 seq_base           sequencer    ECO=false                       pass
-seq_three          sequencer    SLOTS=3,PROGRAM=3,STEPS=1,STORES=false,CONFLICTS=false,SKID_CASES=true  pass
+seq_three          sequencer    SLOTS=3,PROGRAM=3,STEPS=1,COMMAND_SLOTS=2,B_QUEUE=4,B_SEQS=1,STORES=false,CONFLICTS=false,SKID_CASES=true  pass
 seq_b_behind       sequencer    B_BEFORE_A=false                liveness property "every micro-op completes" violated
 seq_no_reorder     sequencer    REORDER=false                   a step pops the B element group of its own step
 '

@@ -4,11 +4,11 @@ const
   SLOTS           : 2;      -- sequencer queue entries
   PROGRAM         : 0;      -- micro-ops dispatched in all, 0 for no limit
   REGISTERS       : 2;
-  STEPS           : 2;      -- most matrix steps; step s reads A line s and B line 0
+  STEPS           : 2;      -- most matrix steps, step s reads A line s and B line 0
   COMMAND_SLOTS   : 3;      -- lane command queue entries, one credit each
-  B_LEAD          : 2;      -- B reads run at most this many steps ahead of A steps
+  B_AHEAD         : 2;      -- B reads run at most this many steps ahead of A steps
   B_SEQS          : 2;      -- B reads between command and broadcast
-  B_QUEUE         : 5;      -- COMMAND_SLOTS + B_LEAD
+  B_QUEUE         : 5;      -- COMMAND_SLOTS + B_AHEAD
   STORE_CREDITS   : 2;
   SKID            : 2;      -- lane skid entries behind the lane port register
   READY_LIMIT     : 1;      -- lane ready stays high while it holds at most this many lines
@@ -135,7 +135,7 @@ var
   credits       : array [lane_t] of credit_t;
   store_credits : quarter_t;
   reorder       : array [seq_t] of reorder_t;
-  issue_seq     : seq_t;
+  next_seq     : seq_t;
   broadcast_seq : seq_t;
   b_in_flight   : 0 .. B_SEQS;
   distribution  : distribution_t;
@@ -504,7 +504,7 @@ begin
     reorder[s].valid := false;
     undefine reorder[s].data;
   end;
-  issue_seq := 0;
+  next_seq := 0;
   broadcast_seq := 0;
   b_in_flight := 0;
   distribution.valid := false;
@@ -561,10 +561,10 @@ var
   b_slot     : count_t;
   a_go       : boolean;
   b_go       : boolean;
-  lead       : -SLOTS * STEPS .. SLOTS * STEPS;
+  ahead      : -SLOTS * STEPS .. SLOTS * STEPS;
   broadcast  : reorder_t;
   place      : seq_t;
-  issue      : boolean;
+  send       : boolean;
   go         : boolean;
   load_wins  : boolean;
   wb_wants   : boolean;
@@ -579,7 +579,7 @@ begin
   broadcast := reorder[broadcast_seq];
   a_slot := SLOTS;
   b_slot := SLOTS;
-  lead := 0;
+  ahead := 0;
   for x : slot_t do
     if x < count then
       alias e : queue[x] do
@@ -588,7 +588,7 @@ begin
           a_slot := x;
         end;
         if e.kind = MATRIX then
-          lead := lead + e.b_next - e.a_next;
+          ahead := ahead + e.b_next - e.a_next;
           if e.b_next < e.steps & b_slot = SLOTS then
             b_slot := x;
           end;
@@ -613,10 +613,10 @@ begin
   end;
   b_go := false;
   if b_slot < SLOTS then
-    b_go := b_in_flight < B_SEQS & lead < B_LEAD &
+    b_go := b_in_flight < B_SEQS & ahead < B_AHEAD &
             read_clear(b_slot, queue[b_slot].b_register, 0);
   end;
-  issue := (a_go | b_go) & forall k : lane_t do credits[k] > 0 end;
+  send := (a_go | b_go) & forall k : lane_t do credits[k] > 0 end;
 
   for x : slot_t do
     if x < count then
@@ -845,10 +845,10 @@ begin
     b_in_flight := b_in_flight - 1;
   end;
 
-  -- COMMAND ISSUE
+  -- COMMAND OUT
   new_out.valid := false;
   undefine new_out.command;
-  if issue then
+  if send then
     new_out.valid := true;
     c.part := NONE;
     undefine c.a_slot;
@@ -865,8 +865,8 @@ begin
       c.b_valid := true;
       c.b_slot := b_slot;
       c.b_step := queue[b_slot].b_next;
-      c.b_seq := issue_seq;
-      issue_seq := (issue_seq + 1) % B_SEQS;
+      c.b_seq := next_seq;
+      next_seq := (next_seq + 1) % B_SEQS;
       b_in_flight := b_in_flight + 1;
       queue[b_slot].b_next := queue[b_slot].b_next + 1;
     end;
