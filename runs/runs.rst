@@ -39,3 +39,13 @@ views, so those figures are estimates.
      - not routed
      - 53,190 die, 5,931 cells after synthesis
      - :doc:`trial-placement`
+   * - top-place-2
+     - 632355c
+     - global placement
+     - -29.7
+     - -405
+     - -11.7
+     - 232
+     - not routed
+     - 53,190 die, 43,055 cells after synthesis
+     - :doc:`trial-placement`

@@ -44,16 +44,34 @@ scoreboard's pending flags with no register in between (excerpt in
                  1068.85   data required time
                  -164.32   slack (VIOLATED)
 
-The fix is a dispatch register ahead of the hazard comparison. The next
-register-to-register path, ``u_load_path/drain_tag``, is at -1.2 ps. The
+The fix was a dispatch register ahead of decode and the hazard comparison
+(commit 632355c), which leaves the dispatch port driving only the
+``disp_ready`` register. Run top-place-2 on that RTL gave:
+
+=============================  ===========  ===========
+figure                         top-place-1  top-place-2
+=============================  ===========  ===========
+setup WNS (ps)                 -164.3       -29.7
+setup TNS (ps)                 -24,804      -405
+hold WNS at FF (ps)            -13.8        -11.7
+global-route overflow          458          232
+cells after synthesis          43,826       43,055
+=============================  ===========  ===========
+
+The worst path is now ``st_ready`` through the store collect's beat logic to
+the enable of the ``STORE_BEATS`` counter, 583 ps of port budget plus 506 ps
+of logic (excerpt in ``runs/excerpts/mxu_top_place2_worst_path.txt``). It is
+within the trial netlist's bound of -55 ps and is left for the clock tree
+stage, where a register on the counter's event input removes it. The
 crossings between ``clk`` and ``ring_clk`` meet their 1.111 ns bound with
 515 ps to spare.
 
 Congestion
 ----------
 
-The top's 458 overflows at placement sit in the channel between lanes 2 and 3
-and at lane 1's north-east corner, mostly on M2 and M3. The likely cause is the
+The top's 458 overflows at placement (232 in top-place-2, mostly M2 and M3)
+sit in the channel between lanes 2 and 3
+and at lane 1's north-east corner. The likely cause is the
 tie cells for the outer lanes' unused ``fwd_in`` and ``bwd_in``, which must fit
 in the blocked channels. This was not confirmed.
 

@@ -16,27 +16,38 @@ and placed four times around the top's spine.
 
 The design is at its trial netlist: both levels are synthesized at full size
 and placed on the designed floorplan at the real clock. It is not routed and
-not signed off. Figures below come from commit `FIGURES_COMMIT` and the runs
-named in `runs/runs.rst`.
+not signed off. The figures below come from commit 632355c (runs lane-place-1
+and top-place-2 in `runs/runs.rst`) and, for the bench, from `make ci` at
+commit 50f1cca. The picture is from run top-place-1.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
-| setup slack, lane, SS, placed | 0 ps (trial: -55 ps) | LANE_WNS ps | run lane-place-1 |
-| setup slack, top, SS, placed | 0 ps (trial: -55 ps) | TOP_WNS ps | run top-place-1 |
-| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 42,669 / 143,477 synthesized | first synthesis |
-| mutants caught, top bench | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
-| line and branch coverage | 90% | 97.9% lines, 96.7% branches | `signoff run --only coverage` |
-| setup and hold uncertainty | 35 ps, 8 ps | in the SDC of both modes | `signoff --early` |
-| SLVT share | at most 35% | not measured yet | |
+| chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
+| setup slack at SS, placed, lane | trial: -55 ps | +22.8 ps | run lane-place-1 |
+| setup slack at SS, placed, top | trial: -55 ps | -29.7 ps | run top-place-2 |
+| hold slack at FF, placed, lane / top | 0 ps after the tree | +4.1 / -11.7 ps | same runs |
+| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,204 / 43,055 / 143,871 synthesized | same runs |
+| SLVT share, lane / top | at most 35% | 30.1% / 17.3% at placement | run lane-place-1, top-place-1 |
+| mutants caught, top / lane | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 / passed | `make ci` |
+| line and branch coverage | 90% | 97.9% lines, 96.7% branches (not yet in CI) | `signoff run --only coverage` |
+| gated flip-flops at idle, lane / top | at least 90% | 97.3% / 94.5% by count | synthesis netlists |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | no clock tree yet | |
 | idle-to-full standard-cell power | at most 15% | not measured yet | |
 | static IR drop | 1.0% lane, 2.0% top | not measured yet | |
-| hold at FF, DRC, LVS, antennas | clean | not routed yet | |
+| hold at FF after routing, DRC, LVS, antennas | clean | not routed yet | |
 
-Open items stand in `signoff/pending`. The second revision (the write arbiter
-change) is not started.
+Closed: the specification and review table, the Murphi models of the load
+return path and the sequencer (`make model`, MODEL PASS), the RTL of both
+levels, the bench with its twelve runs, mutants in CI, placement of both
+levels with `signoff --early` passing on both.
 
+Open, each in `signoff/pending`: clock trees, scan stitching in the flow,
+routing, GDS and every check that needs them, the project's own sign-off
+scripts (scan shift, four-state reset, flat timing, skew, power ratio, IR),
+and the second revision. The design is about 38% over its planned size (see
+the plan's Sizes section). A stream whose A and B groups collide in one bank
+runs at 73 to 82% of peak (design review R19).
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
@@ -52,6 +63,7 @@ Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
 | `make lane-place`, `make top-place` | a level through global placement, in `build/LEVEL-REV` |
 | `make test-checks` | each flow check on its bad input, each expected to fail |
 | `make model` | the Murphi models of the load return path and the sequencer |
+| `make check-ldport check-skid check-bad` | the load port test with withheld grants, the netlist check of its skid, and both on bad inputs |
 | `signoff run signoff/mxu_top.toml --only function` | the bench, coverage and mutants on the RTL |
 
 `build/` may be a link to a folder outside the checkout. Every stage restarts
