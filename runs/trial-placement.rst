@@ -69,11 +69,11 @@ crossings between ``clk`` and ``ring_clk`` meet their 1.111 ns bound with
 Congestion
 ----------
 
-The top's 458 overflows at placement (232 in top-place-2, mostly M2 and M3)
-sit in the channel between lanes 2 and 3
-and at lane 1's north-east corner. The likely cause is the
-tie cells for the outer lanes' unused ``fwd_in`` and ``bwd_in``, which must fit
-in the blocked channels. This was not confirmed.
+The top's 458 overflows at placement (232 in top-place-2, mostly on M2 and
+M3) sit in the channel between lanes 2 and 3 and at lane 1's north-east
+corner. The likely cause is the tie cells for the outer lanes' unused
+``fwd_in`` and ``bwd_in``, which must fit in the blocked channels. This was
+not confirmed.
 
 Not run
 -------
