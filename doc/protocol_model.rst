@@ -187,6 +187,12 @@ stay low and ``STATUS`` must read one free tag until the first load's lines
 arrive. Then an eighth misaligned load with ``tag_base`` 63 is accepted, and
 all eight registers end with their memory data.
 
+At full size this case alone does not show the fault: younger misaligned
+loads cannot write while the oldest one is held, so their tags never free
+early. The bench (run ``test=window``) therefore also runs it with loads two
+to seven aligned, which do write ahead of the first load, and only that
+variant fails on RTL that releases tags out of window order.
+
 A step waits for its own B read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

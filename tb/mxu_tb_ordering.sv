@@ -26,6 +26,15 @@ module mxu_tb_ordering;
     void'(bench::store(9));
     bench::wait_idle();
 
+    // B operand from the previous result
+    // The second operation's B reads wait for the first one's single step.
+    // Its A steps must not go out ahead of their own B reads, or every lane
+    // stops with a step that waits for a B group queued behind it.
+    void'(bench::mma(8, 0, 1, 0, 0, 0, 0));
+    void'(bench::mma(9, 2, 8, 0, 0, 0, 1));
+    void'(bench::store(9));
+    bench::wait_idle();
+
     // a matrix operation, then a store and a load of its destination
     void'(bench::mma(10, 0, 1, 1, 5, 1, 7));
     void'(bench::store(10));

@@ -15,6 +15,10 @@ module mxu_tb_traffic;
   localparam int WORK_OPS = 48;
   localparam int WINDOW_FROM = 8;
 
+  localparam bit [8:0] MISALIGNED_LINES = 9'h1FF;
+
+  bit holding;                     // first load's lines held back
+
   task automatic run_workload();
     int      a_regs [4];
     int      b_regs [2];
@@ -162,8 +166,54 @@ module mxu_tb_traffic;
     bench::store_all();
   endtask
 
+  // FIRST LOAD HELD AT THE WRAP
+  // The first load has offset 1 and its nine lines are held back while the
+  // lines of the six loads after it arrive. No tag may be freed before the
+  // first load's own lines are in. With six more loads of offset 1 the
+  // window holds 63 tags and the eighth load needs 63 and 0 to 7 of the
+  // first. Aligned loads can write their lines ahead of the first, and
+  // leave 7 tags free.
+  task automatic held_wrap(input int younger_offset);
+    longint start;
+    bench::hold_next(MISALIGNED_LINES);
+    void'(bench::load(1, 1));
+    for (int v = 2; v < 8; v++)
+      void'(bench::load(v, younger_offset));
+    void'(bench::load(8, 1));
+    while (todo.size() > 0)
+      bench::wait_cycles(1);
+    start = cycle;
+    holding = 1;
+    fork
+      while (holding) begin
+        @(clk_tick);
+        if (holding && (inflight.size() != 7 || !offering)) begin
+          bench::fail($sformatf("first load held: %0d loads accepted, the eighth %s", inflight.size(),
+                         offering ? "waits" : "taken"));
+          break;
+        end
+      end
+    join_none
+    bench::wait_cycles(100);
+    if (pool.size() != 1)
+      bench::fail($sformatf("first load held: %0d loads still owe lines", pool.size()));
+    bench::ring_expect(REG_STATUS, bench::status_now(), "status with the first load held");
+    while (cycle - start < 200)
+      bench::wait_cycles(1);
+    holding = 0;
+    bench::release_all();
+    bench::wait_idle();
+    for (int v = 1; v < 9; v++)
+      void'(bench::store(v));
+    bench::wait_idle();
+    $display("held wrap: younger offset %0d, all loads done %0d cycles after the hold began", younger_offset, cycle - start);
+  endtask
+
   // TAG WINDOW
   task automatic run_window();
+    held_wrap(1);
+    held_wrap(0);
+
     // seven misaligned loads leave one tag, so the eighth waits
     ld_pause = 1;
     for (int v = 0; v < 7; v++)
