@@ -59,7 +59,7 @@ module mxu_tb_cases;
         case_tail = 6'(case_tail + load_tags(uop[27:22]));
         bench::push(uop, 0, load_lines);
       end else if (uop[2:0] == OP_VLOAD) begin
-        uop[21:16] = 6'(bench::tail_after_todo() + (uop[21:16] - case_tail));
+        uop[21:16] = 6'(bench::tail_after_queued() + (uop[21:16] - case_tail));
         bench::push(uop, 1, load_lines);
       end else begin
         bench::push(uop, 0, load_lines);

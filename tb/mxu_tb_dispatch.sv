@@ -21,8 +21,8 @@ module mxu_tb_dispatch
     if (clk_reset && dispatch_hold)
       offering = 0;
 
-    if (!offering && !dispatch_hold && todo.size() > 0 && !bench::chance(disp_gap_pct)) begin
-      offer = todo.pop_front();
+    if (!offering && !dispatch_hold && queued_uops.size() > 0 && !bench::chance(disp_gap_pct)) begin
+      offer = queued_uops.pop_front();
       if (offer.uop[2:0] == OP_VLOAD && !offer.keep_tag)
         offer.uop[21:16] = tail;
       offering = 1;

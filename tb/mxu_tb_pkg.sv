@@ -39,7 +39,7 @@ package mxu_tb_pkg;
     bit [8:0][511:0]  lines;       // memory lines of a load, by tag order
   } op_t;
 
-  op_t         todo[$];
+  op_t         queued_uops[$];
   op_t         offer;              // on disp_uop while offering
   bit          offering;           // disp_valid is up
   bit          line_offering;      // ld_valid is up
@@ -229,7 +229,7 @@ package mxu_tb_pkg;
       end
       inflight.delete();
       expect_beats.delete();
-      todo.delete();
+      queued_uops.delete();
       pool.delete();
       strays.delete();
       window_loads.delete();
@@ -482,7 +482,7 @@ package mxu_tb_pkg;
       op.uop = uop;
       op.keep_tag = keep_tag;
       op.lines = lines;
-      todo.push_back(op);
+      queued_uops.push_back(op);
     endfunction
 
     static function bit [8:0][511:0] random_lines();
@@ -503,7 +503,7 @@ package mxu_tb_pkg;
     static function bit [7:0] load_bad_tag(input int vd, input int skew, input int offset = 0);
       bit [7:0] id;
       id = next_ident();
-      push(uop_load(id, 5'(vd), 6'(tail_after_todo() + skew), 6'(offset), random_filler()), 1, random_lines());
+      push(uop_load(id, 5'(vd), 6'(tail_after_queued() + skew), 6'(offset), random_filler()), 1, random_lines());
       return id;
     endfunction
 
@@ -530,12 +530,12 @@ package mxu_tb_pkg;
     endfunction
 
     // The tail once every waiting micro-op is dispatched.
-    static function bit [5:0] tail_after_todo();
+    static function bit [5:0] tail_after_queued();
       bit [5:0] next;
       next = tail;
-      foreach (todo[i])
-        if (todo[i].uop[2:0] == OP_VLOAD && (!todo[i].keep_tag || todo[i].uop[21:16] == next))
-          next = 6'(next + load_tags(todo[i].uop[27:22]));
+      foreach (queued_uops[i])
+        if (queued_uops[i].uop[2:0] == OP_VLOAD && (!queued_uops[i].keep_tag || queued_uops[i].uop[21:16] == next))
+          next = 6'(next + load_tags(queued_uops[i].uop[27:22]));
       return next;
     endfunction
 
@@ -556,7 +556,7 @@ package mxu_tb_pkg;
     // Holds line numbers of the next load to be pushed, by its future tags.
     static function void hold_next(input bit [8:0] lines);
       bit [5:0] base;
-      base = tail_after_todo();
+      base = tail_after_queued();
       for (int i = 0; i < 9; i++)
         if (lines[i])
           held[6'(base + 6'(i))] = 1;
@@ -576,7 +576,7 @@ package mxu_tb_pkg;
     endtask
 
     static function bit idle();
-      return todo.size() == 0 && !offering && inflight.size() == 0 && expect_beats.size() == 0 && pool.size() == 0
+      return queued_uops.size() == 0 && !offering && inflight.size() == 0 && expect_beats.size() == 0 && pool.size() == 0
              && strays.size() == 0;
     endfunction
 
@@ -588,7 +588,7 @@ package mxu_tb_pkg;
         waited++;
         if (waited == limit) begin
           fail($sformatf("not idle after %0d cycles: %0d to dispatch, %0d in flight, %0d beats, %0d loads owed",
-                         limit, todo.size(), inflight.size(), expect_beats.size(), pool.size()));
+                         limit, queued_uops.size(), inflight.size(), expect_beats.size(), pool.size()));
           return;
         end
       end
@@ -597,7 +597,7 @@ package mxu_tb_pkg;
     static task wait_dispatched(input int limit = 20000);
       int waited;
       waited = 0;
-      while (todo.size() > 0 || offering) begin
+      while (queued_uops.size() > 0 || offering) begin
         @(clk_tick);
         waited++;
         if (waited == limit) begin

@@ -77,17 +77,17 @@ module mxu_tb_traffic;
     int       vd;
     vd = 20 + which;
     if (which == 2) begin
-      tag = 6'(bench::tail_after_todo() + 6'(cslot));
+      tag = 6'(bench::tail_after_queued() + 6'(cslot));
       bench::hold_next(9'(1 << cslot));
       void'(bench::load(vd));
     end
     if (which == 0) begin
-      tag = bench::tail_after_todo();
+      tag = bench::tail_after_queued();
       bench::hold_next(9'd1);
     end
     void'(bench::load(12));
     if (which == 1) begin
-      tag = 6'(bench::tail_after_todo() + 6'(2 * bsel));
+      tag = 6'(bench::tail_after_queued() + 6'(2 * bsel));
       bench::hold_next(9'(1 << (2 * bsel)));
     end
     void'(bench::load(13));
@@ -180,7 +180,7 @@ module mxu_tb_traffic;
     for (int v = 2; v < 8; v++)
       void'(bench::load(v, younger_offset));
     void'(bench::load(8, 1));
-    while (todo.size() > 0)
+    while (queued_uops.size() > 0)
       bench::wait_cycles(1);
     start = cycle;
     holding = 1;
