@@ -11,7 +11,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-views top-synth top-place  flow, REV=$(REV)"
+	@echo "lane-synth lane-place lane-route lane-views top-synth top-place  flow, REV=$(REV)"
 	@echo "ci-lane          lane through global placement, with its checks"
 	@echo "top-checks       the same checks on the placed top"
 	@echo "lane-report top-report  worst paths, cells by threshold, global-route congestion"
@@ -45,7 +45,7 @@ LANE = $(call run,mxu_lane)
 TOP = $(call run,mxu_top)
 
 # LANE
-.PHONY: lane-sync lane-synth lane-floorplan lane-place lane-views
+.PHONY: lane-sync lane-synth lane-floorplan lane-place lane-route lane-views
 lane-sync:
 	$(call sync,mxu_lane)
 
@@ -59,12 +59,18 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(call orfs,mxu_lane) 3_3_place_gp
 
-lane-views: lane-place
-	$(call orfs,mxu_lane) mxu-views MXU_VIEW_SOURCE=3_3_place_gp
+lane-route: lane-place
+	$(call orfs,mxu_lane) finish
+
+# The top reads the lane's views from LANE_STAGE: the routed lane, or the
+# placed lane where only the top's synthesis and placement are wanted (CI).
+LANE_STAGE ?= 6_final
+lane-views: $(if $(filter 6_final,$(LANE_STAGE)),lane-route,lane-place)
+	$(call orfs,mxu_lane) mxu-views MXU_VIEW_SOURCE=$(LANE_STAGE)
 
 # TOP
 # The lanes enter as the views of the placed lane.
-.PHONY: top-sync top-synth top-floorplan top-place
+.PHONY: top-sync top-synth top-floorplan top-place top-route
 top-sync:
 	$(call sync,mxu_top)
 
@@ -78,13 +84,17 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call orfs,mxu_top) 3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
 
+top-route: top-place
+	$(call orfs,mxu_top) finish MXU_LANE_RESULTS=$(LANE)/results
+
 # REPORTS
 .PHONY: lane-report top-report pictures
+REPORT_STAGE ?= 3_3_place_gp
 lane-report: lane-sync
-	$(call orfs,mxu_lane) mxu-report MXU_REPORT_SOURCE=3_3_place_gp
+	$(call orfs,mxu_lane) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE)
 
 top-report: top-sync
-	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 pictures: lane-sync top-sync
 	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=3_3_place_gp
@@ -151,6 +161,16 @@ test-checks: lane-sync
 ci:
 	scripts/ci.sh
 
+# SIGN-OFF
+# Rebuilds both levels to GDS and runs the sign-off command on each, then
+# the project's own checks. Outside CI: it takes hours.
+OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-clock-slew \
+  check-slvt check-utilisation check-idle-power
+
+.PHONY: signoff
+signoff:
+	OWN_CHECKS="$(OWN_CHECKS)" scripts/signoff.sh
+
 # PROTOCOL MODELS
 # Outside CI: each Murphi model runs for up to five minutes.
 .PHONY: model
@@ -158,7 +178,7 @@ model:
 	model/run.sh $(abspath $(BUILD))/model
 
 # OWN CHECKS
--include tests/checks.mk
+-include tests/checks.mk tests/scan.mk tests/levels.mk tests/power.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:

@@ -4,7 +4,6 @@
     "rtl/mxu_pkg.sv",
     "rtl/common/mxu_bank.sv",
     "rtl/common/mxu_icg.sv",
-    "rtl/common/mxu_sync2.sv",
     "rtl/lane/mxu_lane.sv",
     "rtl/lane/mxu_lane_acc.sv",
     "rtl/lane/mxu_lane_bank.sv",

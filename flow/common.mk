@@ -46,11 +46,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MXU_FLOW)/supplies.tcl
 export POST_RESIZE_TCL = $(MXU_FLOW)/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(MXU_FLOW)/pre_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
 # Port budgets count from the built tree, so the SDC is read again after
 # the tree and repair runs from the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MXU_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/pre_global_route.tcl
 export POST_CTS_TCL = $(MXU_FLOW)/post_cts.tcl
 export MXU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10

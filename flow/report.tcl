@@ -1,6 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MXU_REPORT_SOURCE).odb 2_floorplan.sdc
-estimate_parasitics -placement
+
+# PARASITICS AND CLOCKS
+# After the tree the committed SDC is read again, so that port budgets
+# count from it. A routed level reads its extracted parasitics.
+set stage [string index $::env(MXU_REPORT_SOURCE) 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+if {$stage == 6} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$stage == 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# CLOCK TREE
+if {$stage >= 4} {
+  report_clock_skew -setup
+  report_clock_latency -include_internal_latency
+}
 
 # TIMING
 report_worst_slack -max
@@ -28,7 +50,7 @@ dict for {vt count} $counts {
 
 # CONGESTION
 # A throw-away global route of the placed cells, for its overflow only.
-if {[info exists ::env(MXU_REPORT_CONGESTION)] && $::env(MXU_REPORT_CONGESTION)} {
+if {$stage < 5 && [info exists ::env(MXU_REPORT_CONGESTION)] && $::env(MXU_REPORT_CONGESTION)} {
   source $::env(FASTROUTE_TCL)
   catch {global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(MXU_REPORT_SOURCE).rpt -verbose} message
   puts $message

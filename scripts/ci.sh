@@ -28,10 +28,10 @@ record() {
 }
 
 # FUNCTION CHECKS, BOTH LEVELS
-step signoff_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --only lock,design,bench,mutants \
+step signoff_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci/mxu_lane &
 lane_function=$!
-step signoff_mxu_top signoff run signoff/mxu_top.toml -j 4 --only lock,design,bench,mutants \
+step signoff_mxu_top signoff run signoff/mxu_top.toml -j 4 --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci/mxu_top &
 top_function=$!
 
@@ -43,7 +43,7 @@ step early_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --early build/mxu_lan
 record $?
 
 # TOP SYNTHESIS AGAINST THE PLACED LANE'S VIEWS
-step top_synth make top-synth NUM_CORES=6
+step top_synth make top-synth NUM_CORES=6 LANE_STAGE=3_3_place_gp
 record $?
 step early_mxu_top signoff run signoff/mxu_top.toml -j 4 --early build/mxu_top-base/results/1_2_yosys.v \
   --out build/signoff-ci/mxu_top.early

@@ -32,6 +32,10 @@ def up_to(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def down_to(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
 def cell_areas(odb_path):
     db = odb.dbDatabase.create()
     odb.read_db(db, str(odb_path))
@@ -87,9 +91,12 @@ def top_outline(cells, cell_area, macros, lane):
     spine = width - 2 * WEST_MARGIN - 4 * lane_width - 2 * LANE_CHANNEL
     if spine < MIN_SPINE:
         sys.exit(f"floorplan: the spine would be {spine:.1f} um wide, under {MIN_SPINE} um")
-    lane_x = [WEST_MARGIN, WEST_MARGIN + lane_width + LANE_CHANNEL]
-    lane_x += [lane_x[1] + lane_width + spine, lane_x[1] + 2 * lane_width + spine + LANE_CHANNEL]
-    lane_x = [round(up_to(x, GRID), 3) for x in lane_x]
+    # The east lanes are placed from the east edge, so that rounding to the
+    # grid never narrows the east margin, where lane 3's tie cells stand.
+    west_lanes = [WEST_MARGIN, WEST_MARGIN + lane_width + LANE_CHANNEL]
+    east_lane = width - WEST_MARGIN - lane_width
+    east_lanes = [east_lane - lane_width - LANE_CHANNEL, east_lane]
+    lane_x = [round(up_to(x, GRID), 3) for x in west_lanes] + [round(down_to(x, GRID), 3) for x in east_lanes]
     spine_lx = lane_x[1] + lane_width
     spine_ux = lane_x[2]
     strip_ly = SOUTH_MARGIN + lane_height

@@ -10,7 +10,7 @@ IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_
            "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL"}
 
 # Settings of our own, by stage
-OWN_PREFIXES = {"floorplan": "MXU_FP_", "cts": "MXU_SDC"}
+OWN_PREFIXES = {"floorplan": "MXU_FP_", "place": "MXU_SCAN_", "cts": "MXU_SDC"}
 
 
 def stage_settings(stage):

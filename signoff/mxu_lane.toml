@@ -27,6 +27,16 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# SCAN
+# Flops are swapped to their scan twins at floorplan and stitched by
+# location after global placement. The RTL joins each scan output to its
+# input, and the stitch rewires the outputs.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow"
+
 # PORT BUDGETS
 # Derived in the plan: 450 ps at the spine-side ports, 150 ps through a
 # feedthrough, 10 ps a channel crossing.
@@ -76,3 +86,15 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# COVERAGE
+# Both exclusions hold for the base revision only.
+[[coverage.exclude]]
+module = "mxu_lane_ldport"
+text = ["= skid_valid[0] ?", "end else if (!skid_valid[1]) begin", "if (write_grant) begin"]
+reason = "In the base revision the write arbiter grants every load line in the cycle it is offered (load_grant is load_request), so no line stays in the port register and skid entry 0 never fills. These arms serve the second revision, whose arbiter withholds up to two grants in a row, and the load port's own bench (make check-ldport) drives them with withheld grants. The exclusion belongs to the base revision only."
+
+[[coverage.exclude]]
+module = "mxu_lane_bank"
+text = ["assign read_data = bypass_valid ?"]
+reason = "No legal stimulus reads an element group on the edge it is written in the base revision. A load line is written on the edge after it reaches the lane port register, and the sequencer releases a read of that line only once the distribution register has presented it, so the read reaches the bank one edge after the write (chained load timing, edges 4 and 5). Every other read and write of one element group is kept apart by the ordering rules, since a load waits until older reads of its register are done and a read waits until an older result is written. The bypass serves the second revision, where a line held in the skid is written in the cycle that a waiting read is released."

@@ -24,6 +24,13 @@ export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/mxu_lane/macros.tcl
 export IO_CONSTRAINTS = $(MXU_FLOW)/mxu_lane/pins.tcl
 export PDN_TCL = $(MXU_FLOW)/mxu_lane/pdn.tcl
 
+# SCAN
+# Flops become their scan twins before the grid is built, and are stitched
+# by location once placed: four chains on clk, scan_in[0] to scan_in[3].
+export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MXU_FLOW)/scan_stitch.tcl
+export MXU_SCAN_CHAINS = {clk 0 4}
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MXU_FLOW)/mxu_lane/feedthrough.tcl

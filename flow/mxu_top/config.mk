@@ -23,8 +23,19 @@ export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/mxu_top/macros.tcl
 export IO_CONSTRAINTS = $(MXU_FLOW)/mxu_top/pins.tcl
 export PDN_TCL = $(MXU_FLOW)/mxu_top/pdn.tcl
 
+# SCAN
+# Eleven chains on clk from scan_in[16] and one on ring_clk at scan_in[27].
+# The lanes' chains pass through the top on scan_in[0] to scan_in[15].
+export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MXU_FLOW)/scan_stitch.tcl
+export MXU_SCAN_CHAINS = {clk 16 11} {ring_clk 27 1}
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+
+# GDS
+# The lanes' own layout is merged in. The kit's SRAMs have no layout.
+export ADDITIONAL_GDS = $(MXU_LANE_RESULTS)/6_final.gds
 
 # FINAL REPORT
 # M8 and M9 have no resistance in the platform, which stops the drop analysis.

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Outside CI: a clean build takes hours. Each step's log is in build/signoff-logs.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff-logs
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+    return 0
+  fi
+  echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+  tail -n 15 "$logs/$name.log"
+  failed=$((failed + 1))
+  return 1
+}
+
+# Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, is
+# still a miss here. Each run keeps its default folder under build/signoff,
+# where the top's levels check finds the lane's.
+signoff_level() {
+  signoff run "signoff/$1.toml" -j 8
+  tail -n 1 "$logs/$1.log" | grep -q "^SIGNOFF PASS"
+}
+
+# BUILD
+# The top's route pulls in the lane's route and its views.
+step build make top-route NUM_CORES=8 || { echo "$passed passed, $failed failed"; exit 1; }
+
+# SIGN-OFF COMMAND
+# The lane first: the top's levels check reads the lane's whole run.
+step mxu_lane signoff_level mxu_lane
+step mxu_top signoff_level mxu_top
+
+# OWN CHECKS
+for check in $OWN_CHECKS; do
+  step "$check" make "$check"
+done
+
+for name in mxu_lane mxu_top; do
+  grep -h "^SIGNOFF" "$logs/$name.log" | sed "s/^/$name: /"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
