@@ -19,6 +19,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # the shift paths also get their hold repair.
 if {[info exists SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The enable's clk-side budget would also time it into the ring domain's
+  # scan flops against the crossing bound, and its ring-side budget into
+  # the clk domain. Those paths exist only in shift mode, whose own SDC
+  # times both sides at 10 ns.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # LOADS AND DRIVERS

@@ -57,3 +57,19 @@ foreach {west east} {0 1 2 3} {
   set channel_ux [lindex $::env(MXU_FP_LANE_X) $east]
   create_blockage -region [list $channel_lx $lane_y $channel_ux [expr {$lane_y + $lane_height}]]
 }
+
+# MARGINS
+# Global placement also spreads cells into the strips between the lanes and
+# the die's west, east and south edges, far from the spine (load port
+# registers beside lane 3, whose wires then took buffers over it). Only the
+# spine and the north strip hold the top's cells.
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set lane_x $::env(MXU_FP_LANE_X)
+set west_ux [expr {[lindex $lane_x 1] + $lane_width}]
+create_blockage -region [list $core_lx $core_ly [lindex $lane_x 0] [expr {$lane_y + $lane_height}]]
+create_blockage -region [list [expr {[lindex $lane_x 3] + $lane_width}] $core_ly $core_ux [expr {$lane_y + $lane_height}]]
+create_blockage -region [list $core_lx $core_ly $west_ux $lane_y]
+create_blockage -region [list [lindex $lane_x 2] $core_ly $core_ux $lane_y]
