@@ -24,6 +24,7 @@ module mxu_tb_ring
   int        ring_since_rise;
   int        clk_low_edges;        // consecutive edges with rst_n low
   int        clk_since_rise;
+  bit        ring_reset_acted;     // the node has been in reset since time 0
 
   // NODE STATE
   bit        pending;              // a request taken and not answered
@@ -186,8 +187,12 @@ module mxu_tb_ring
       bench::fail($sformatf("access %012h not answered in %0d ring cycles", pending_packet, ring_cycle - pending_at));
   endfunction
 
+  // The node's slots are judged only once its own reset has acted, which
+  // takes three ring_clk edges, later than the bench's first check.
   always @(posedge ring_clk) begin
-    if (checking)
+    if (ring_low_edges >= 3)
+      ring_reset_acted = 1;
+    if (checking && ring_reset_acted)
       check_slot(ring_out_valid, ring_out_data);
     if (busy_grace > 0)
       busy_grace--;
