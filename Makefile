@@ -97,8 +97,8 @@ top-report: top-sync
 	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 pictures: lane-sync top-sync
-	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=3_3_place_gp
-	$(call orfs,mxu_top) mxu-picture MXU_REPORT_SOURCE=3_3_place_gp MXU_LANE_RESULTS=$(LANE)/results
+	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE)
+	$(call orfs,mxu_top) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 # CI
 # The lane through global placement. It fails on an unconstrained endpoint,

@@ -60,6 +60,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/pre_global_route.tcl
 export POST_CTS_TCL = $(MXU_FLOW)/post_cts.tcl
 export MXU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Repair works on estimated wires. The first routed lane had 12 pins over
+# Liberty's 320 ps slew at SS once extracted, so repair aims 20% lower.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # STAGE STAMPS

@@ -39,7 +39,9 @@ foreach net [$block getNets] {
     continue
   }
 
-  set name [$output getName]
+  # Names without brackets: the sign-off's power run finds no instance
+  # whose escaped name holds them in the extracted parasitics.
+  set name [string map {[ _ ] {}} [$output getName]]
   set middle [odb::dbNet_create $block "${name}_feedthrough"]
   set far [odb::dbNet_create $block "${name}_driven"]
   set first [odb::dbInst_create $block $master "${name}_in_buffer"]
