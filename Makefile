@@ -88,7 +88,7 @@ top-route: top-place
 	$(call orfs,mxu_top) finish MXU_LANE_RESULTS=$(LANE)/results
 
 # REPORTS
-.PHONY: lane-report top-report pictures
+.PHONY: lane-report top-report pictures lane-picture top-picture
 REPORT_STAGE ?= 3_3_place_gp
 lane-report: lane-sync
 	$(call orfs,mxu_lane) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE)
@@ -96,8 +96,12 @@ lane-report: lane-sync
 top-report: top-sync
 	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
-pictures: lane-sync top-sync
+pictures: lane-picture top-picture
+
+lane-picture: lane-sync
 	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE)
+
+top-picture: top-sync
 	$(call orfs,mxu_top) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 # CI
@@ -167,9 +171,12 @@ ci:
 OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-clock-slew \
   check-slvt check-utilisation check-idle-power
 
-.PHONY: signoff
+# Each own check on its bad input, expected to fail.
+.PHONY: signoff test-own-checks
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" scripts/signoff.sh
+
+test-own-checks: check-scan-bad check-reset-x-bad test-levels check-idle-power-bad
 
 # PROTOCOL MODELS
 # Outside CI: each Murphi model runs for up to five minutes.
