@@ -307,5 +307,19 @@ In functional mode ``scan_en`` is 0 and the scan inputs are ignored. With
 ``scan_en`` at 1, each ``scan_in[i]`` shifts through chain ``i`` to
 ``scan_out[i]``. Chains 0 to 15 run through the lanes (lane ``k`` holds chains
 ``4k`` to ``4k+3``), chains 16 to 26 through the top's ``clk`` domain and chain
-27 through the ring domain. Shift runs at 100 MHz on both clocks. Scan
-outputs are inverted or not by chain, as the chain list gives.
+27 through the ring domain. Shift runs at 100 MHz on both clocks. Every scan
+flip-flop passes its inverted output on, so a chain with an odd number of
+flip-flops returns its input inverted.
+
+====================  ==============  ============  ==========
+chains                clock           flip-flops    output
+====================  ==============  ============  ==========
+``4k`` to ``4k+2``    ``clk``         806 each      true
+``4k+3``              ``clk``         805           inverted
+16 to 25              ``clk``         771 each      inverted
+26                    ``clk``         767           inverted
+27                    ``ring_clk``    68            true
+====================  ==============  ============  ==========
+
+The lengths are those of the first routed layout and follow the flow's
+stitch, so a new layout can change them.
