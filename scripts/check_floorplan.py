@@ -133,15 +133,37 @@ def flops(block):
     return found
 
 
+def next_link(net, depth=0):
+    # The next SI pin or scan output port behind a net, through the buffers
+    # and inverters that repair puts on long scan nets.
+    terms = list(net.getITerms())
+    scan_input = next((t for t in terms if t.getMTerm().getName() == "SI"), None)
+    if scan_input is not None:
+        return scan_input, None
+    outs = [t.getName() for t in net.getBTerms() if t.getIoType() == "OUTPUT"]
+    if outs:
+        return None, outs[0]
+    if depth >= 6:
+        return None, None
+    for term in terms:
+        master = term.getInst().getMaster().getName()
+        if term.isInputSignal() and master.startswith(("BUF", "INV", "HB")):
+            output = next((t for t in term.getInst().getITerms() if t.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found = next_link(output.getNet(), depth + 1)
+                if found != (None, None):
+                    return found
+    return None, None
+
+
 def trace_chain(block, start):
     # Follows scan_in through the SI and QN pins to the next scan output.
     net = block.findBTerm(start).getNet()
     chain = []
     while net is not None and len(chain) < 100000:
-        nxt = next((t for t in net.getITerms() if t.getMTerm().getName() == "SI"), None)
+        nxt, port = next_link(net)
         if nxt is None:
-            outs = [t.getName() for t in net.getBTerms() if t.getIoType() == "OUTPUT"]
-            return chain, outs[0] if outs else None
+            return chain, port
         inst = nxt.getInst()
         chain.append(inst)
         out = next((t for t in inst.getITerms() if t.getMTerm().getName() in ("QN", "Q")), None)

@@ -37,9 +37,9 @@ export PLACE_DENSITY = 0.55
 # The first routed top overflowed by about 3,000 edges in the north strip
 # beside lanes 1 and 2, where the spine's logic spreads over the lanes and
 # only the strip routes east and west. Global routing keeps its overflow so
-# that the pass reaches GDS, and detailed routing stops after 20 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+# that the pass reaches GDS, and detailed routing stops after 6 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # GDS
 # The lanes' own layout is merged in. The kit's SRAMs have no layout.
