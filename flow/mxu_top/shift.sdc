@@ -28,11 +28,6 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The scan enable has a budget against each clock, below. Each budget
-# times it into its own domain's flops, so neither is taken across.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-
 # RESETS
 # Both resets are asynchronous at the ports and go only to the first stage
 # of their synchronizers, so they are bounded like a crossing.
