@@ -302,6 +302,13 @@ latest register sees ``(25 + 240 + 250) x 1.05 = 541`` ps against the limit of
 595 ps. The lane's own skew is held to 40 ps. The top's registers and SRAM
 clocks are balanced to the lane registers, not to the lane pins.
 
+The first routed pass missed these budgets (record First routed pass). The
+lane's tree reached its registers 200 to 299 ps after its pin at SS, and the
+tree builder balanced the top's registers to that with delay buffers, so with
+the top at its tree stage the latest register saw 662 ps and the registers
+spread over 198 ps. The tree is built from BUFx12 with the wires estimated
+on M5.
+
 Clock gates are the wrapper ``mxu_icg`` around the kit's ICG cell, with its
 test enable on ``scan_en`` and its domain's reset ORed into the enable.
 
@@ -387,3 +394,19 @@ drives the top's ports as the interface note states and checks every store
 beat and completion against its own copy of the architectural state. Its
 sustained workload prints ``FIGURE mac_throughput_pct``. The ordering rules of
 the load return path and the scoreboard are model-checked in Murphi.
+
+The bench reaches every line and branch of the RTL but two groups, which only
+the second revision can reach in the full design: the load port's skid
+entries, which fill only when the write arbiter withholds a grant, and the
+bank's write bypass. Both are excluded for the base revision with their
+reasons in the sign-off configurations, and the load port's own bench drives
+the skid entries.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 632355c, the netlist of the first routed pass.
+Later RTL changes need a reason from a report, a review or a failing test,
+and each names it. The first routed pass leaves two candidates: the clock
+gate enables at the top (-29 ps after the tree) and the north strip's
+congestion, if a change of the floorplan does not remove it.

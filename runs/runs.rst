@@ -49,3 +49,13 @@ views, so those figures are estimates.
      - not routed
      - 53,190 die, 43,055 cells after synthesis
      - :doc:`trial-placement`
+   * - lane-route-1
+     - b323ea3
+     - GDS, sign-off
+     - +25.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,494 die, 27,688 cells placed
+     - :doc:`first-pass`

@@ -10,44 +10,51 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Placed top level, trial netlist](runs/pictures/mxu_top_place.png)
+![Routed lane partition, run lane-route-1](runs/pictures/mxu_lane_routed.png)
 
 ## Status
 
-The design is at its trial netlist: both levels are synthesized at full size
-and placed on the designed floorplan at the real clock. It is not routed and
-not signed off. The figures below come from commit 632355c (runs lane-place-1
-and top-place-2 in `runs/runs.rst`) and, for the bench, from `make ci` at
-commit 50f1cca. The picture is from run top-place-1.
+This is the first routed pass. The lane partition is routed to GDS with scan
+and its clock tree, and the sign-off command passes on it except for the
+items below. The top level is being taken through routing on the routed
+lane's views; it is not routed in any committed run yet. Nothing is signed
+off. Lane figures come from run lane-route-1 (commit b323ea3, record in
+`runs/first-pass.rst`), placement figures of the top from run top-place-2
+(commit 632355c), and the bench and mutants from `make ci`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| setup slack at SS, placed, lane | trial: -55 ps | +22.8 ps | run lane-place-1 |
-| setup slack at SS, placed, top | trial: -55 ps | -29.7 ps | run top-place-2 |
-| hold slack at FF, placed, lane / top | 0 ps after the tree | +4.1 / -11.7 ps | same runs |
-| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,204 / 43,055 / 143,871 synthesized | same runs |
-| SLVT share, lane / top | at most 35% | 30.1% / 17.3% at placement | run lane-place-1, top-place-1 |
-| mutants caught, top / lane | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 / passed | `make ci` |
-| line and branch coverage | 90% | 97.9% lines, 96.7% branches (not yet in CI) | `signoff run --only coverage` |
-| gated flip-flops at idle, lane / top | at least 90% | 97.3% / 94.5% by count | synthesis netlists |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | no clock tree yet | |
+| lane setup / hold after routing | 0 ps, SS / FF, both modes | +25.6 / +4.4 ps | sign-off, lane-route-1 |
+| lane DRC, LVS, antennas, grid, equivalence | clean | clean | sign-off, lane-route-1 |
+| lane slew | Liberty's 320 ps | 12 pins over, worst 405 ps at SS | sign-off, lane-route-1 |
+| lane clock tree | 250 ps insertion, 40 ps skew (plan) | 284 ps, 67 ps | sign-off, lane-route-1 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 198 ps, 662 ps with the top at its tree stage | `make check-clock-tree` |
+| setup slack at SS, top | 0 ps | -29.2 ps after its clock tree (clock gate enables) | flow, top-route-1 |
+| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
+| SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% | `make check-slvt` |
+| mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
+| line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | idle-to-full standard-cell power | at most 15% | not measured yet | |
-| static IR drop | 1.0% lane, 2.0% top | not measured yet | |
-| hold at FF after routing, DRC, LVS, antennas | clean | not routed yet | |
+| static IR drop | 1.0% lane, 2.0% top | not measured: the lane's power run stopped | sign-off, lane-route-1 |
 
-Closed: the specification and review table, the Murphi models of the load
-return path and the sequencer (`make model`, MODEL PASS), the RTL of both
-levels, the bench with its twelve runs, mutants in CI, placement of both
-levels with `signoff --early` passing on both.
+Closed: the specification and review table, the Murphi models (`make model`),
+the RTL of both levels, the bench with its twelve runs, coverage and mutants in
+CI, scan insertion and stitching in the flow, the lane routed to GDS, and the
+project's own checks (scan shift, four-state reset, flat timing, clock tree,
+SLVT share, utilisation), each seen to fail on a bad input.
 
-Open, each in `signoff/pending`: clock trees, scan stitching in the flow,
-routing, GDS and every check that needs them, the project's own sign-off
-scripts (scan shift, four-state reset, flat timing, skew, power ratio, IR),
-and the second revision. The design is about 38% over its planned size (see
-the plan's Sizes section). A stream whose A and B groups collide in one bank
-runs at 73 to 82% of peak (design review R19).
+Open, each in `signoff/pending`: the top's routing, which overflows in the
+north strip beside lanes 1 and 2; the clock trees at both levels, over their
+budgets; the lane's power, IR and parasitics, which stopped on bracketed
+buffer names that the flow no longer writes; the lane's slew; the idle power
+ratio; and the second revision. The RTL is frozen at commit 632355c; a later
+change needs a reason from a report, a review or a failing test. The design
+is about 38% over its planned size (see the plan's Sizes section). A stream
+whose A and B groups collide in one bank runs at 73 to 82% of peak (design
+review R19).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
@@ -61,6 +68,9 @@ Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
 |---|---|
 | `make ci` | the test command: function checks of both levels with mutants, the lane through global placement with its flow checks, and `signoff --early` on both levels |
 | `make lane-place`, `make top-place` | a level through global placement, in `build/LEVEL-REV` |
+| `make lane-route`, `make top-route` | a level to GDS; the top reads the routed lane's views |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on each and the project's own checks (hours, outside CI) |
+| `make test-own-checks` | each of the project's own checks on its bad input, each expected to fail |
 | `make test-checks` | each flow check on its bad input, each expected to fail |
 | `make model` | the Murphi models of the load return path and the sequencer |
 | `make check-ldport check-skid check-bad` | the load port test with withheld grants, the netlist check of its skid, and both on bad inputs |
