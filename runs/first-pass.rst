@@ -61,6 +61,10 @@ longer has. Four checks stay open:
   brackets (``fwd_out[12]_in_buffer``), which the extracted file did not
   match. The buffers are now named without brackets (``fwd_out_12_in_buffer``).
 * ``power`` and ``ir`` stopped on the same names.
+* The sign-off slack above therefore leaves out the wires of those nets. The
+  project's flat timing script, reading the flow's own extraction of the
+  lane, gave -5.4 ps setup at SS for the lane alone (a feedthrough path),
+  so the lane's setup is not closed either.
 * ``electrical``: 12 pins over the 320 ps slew limit at SS after extraction
   (worst 405 ps, a bank's write data buffer). Repair now aims 20% under the
   limit (``SLEW_MARGIN``).
