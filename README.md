@@ -26,8 +26,8 @@ off. Lane figures come from run lane-route-1 (commit b323ea3, record in
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| lane setup / hold after routing | 0 ps, SS / FF, both modes | +25.6 / +4.4 ps | sign-off, lane-route-1 |
-| lane DRC, LVS, antennas, grid, equivalence | clean | clean | sign-off, lane-route-1 |
+| lane setup / hold after routing | 0 ps, SS / FF, both modes | +25.6 / +4.4 ps without the 1,344 feedthrough nets' wires; -5.4 ps setup with them | sign-off and `make check-flat-timing`, lane-route-1 |
+| lane DRC, LVS, antennas, grid, equivalence, crossings | clean | clean | sign-off, lane-route-1 |
 | lane slew | Liberty's 320 ps | 12 pins over, worst 405 ps at SS | sign-off, lane-route-1 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | 284 ps, 67 ps | sign-off, lane-route-1 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 198 ps, 662 ps with the top at its tree stage | `make check-clock-tree` |
