@@ -78,7 +78,8 @@ First review
      - high
      - Top to lane pin at most 240 ps and lane at most 250 ps, 541 ps with
        derate.
-     - flat hierarchy timing script after the first clock tree
+     - ``make check-clock-tree``, flat from the ``clk`` port. The first
+       routed pass misses it (662 ps, 198 ps skew, record First routed pass).
    * - R9
      - ``rst_n`` clears the acknowledge of a ring access 4.3 ns after it rose.
        The ring side misses the pulse, and the access is done twice or
