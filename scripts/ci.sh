@@ -9,23 +9,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
-# A step passes on exit status 0 (sign-off: PASS, OPEN or PARTIAL).
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    return 0
-  fi
-  echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-  tail -n 15 "$logs/$name.log"
-  return 1
-}
-
-record() {
-  if [ "$1" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-}
+source scripts/steps.sh
 
 # FUNCTION CHECKS, BOTH LEVELS
 step signoff_mxu_lane signoff run signoff/mxu_lane.toml -j 4 --only lock,design,bench,coverage,mutants \

@@ -7,20 +7,11 @@ import sys
 import time
 from pathlib import Path
 
+from tool_logs import last_lines, run
+
 UNKNOWN = re.compile(r"^RESET_X unknown (\S+) in (\d+) cycles, first in cycle (\d+)")
 CHECKED = re.compile(r"^RESET_X checked (\d+) output bits, (\d+) clk cycles, (\d+) ring_clk cycles, (\d+) unknown")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
-
-
-def run(command, log, timeout):
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    return result.returncode
-
-
-def last_lines(log, count=15):
-    with open(log, errors="replace") as handle:
-        return "".join(handle.readlines()[-count:])
 
 
 # RTL

@@ -7,6 +7,8 @@ import sys
 import time
 from pathlib import Path
 
+from tool_logs import last_lines, run
+
 SCAN_FLOP = re.compile(r"^SDFH")
 FLOP = re.compile(r"^(DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -206,17 +208,6 @@ class Design:
 
 def path_name(context, name):
     return "/".join([cell for _, cell in context] + [name])
-
-
-def run(command, log, timeout):
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    return result.returncode
-
-
-def last_lines(log, count=15):
-    with open(log, errors="replace") as handle:
-        return "".join(handle.readlines()[-count:])
 
 
 # STRUCTURE

@@ -9,20 +9,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-    return 0
-  fi
-  echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-  tail -n 15 "$logs/$name.log"
-  failed=$((failed + 1))
-  return 1
-}
+source scripts/steps.sh
 
 # Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, is
 # still a miss here. Each run keeps its default folder under build/signoff,
@@ -34,16 +21,22 @@ signoff_level() {
 
 # BUILD
 # The top's route pulls in the lane's route and its views.
-step build make top-route NUM_CORES=8 || { echo "$passed passed, $failed failed"; exit 1; }
+step build make top-route NUM_CORES=8
+built=$?
+record $built
+[ "$built" -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
 
 # SIGN-OFF COMMAND
 # The lane first: the top's levels check reads the lane's whole run.
 step mxu_lane signoff_level mxu_lane
+record $?
 step mxu_top signoff_level mxu_top
+record $?
 
 # OWN CHECKS
 for check in $OWN_CHECKS; do
   step "$check" make "$check"
+  record $?
 done
 
 for name in mxu_lane mxu_top; do
