@@ -85,3 +85,71 @@ gated branches from taps of one trunk is the next step.
 
 Not run on this lane: the project's scan shift, reset and power checks, which
 need the routed top as well.
+
+Top
+---
+
+The top took four trial runs on the placed lane's views (run top-trial, 4
+threads) before the run on the routed lane's views (top-route-1).
+
+* Detailed placement failed on 93 tie cells of lane 3's unused inputs
+  (``DPL-0036``). They stood in the 1.4 um strip east of lane 3, where the
+  rows were cut away. The floorplan rounded the east lanes' positions up to
+  the grid, which narrowed that margin. The east lanes are now placed from
+  the east edge, and the margin is 2.4 um.
+* Detailed placement then failed on five ``BUFx16f`` wire buffers over lane 3.
+  Global placement had put load port registers in the same east strip, and
+  repair buffered their long wires to the spine across the lane. Placement
+  blockages now cover the margins west, east and south of the lanes, so that
+  the top's cells stay in the spine and the north strip.
+* Timing repair after the tree started at -1516 ps on the scan enable of the
+  ring domain's flops. The enable's ``clk``-side budget was timed into the
+  ring domain under the crossing bound. In the flow only, the enable is no
+  longer timed across the two clocks. The shift mode's sign-off SDC keeps the
+  bound, since a false path there leaves the crossing unbounded.
+
+Run top-route-1 placed the top at -92 ps (ideal clocks). After the tree and
+repair the worst setup slack was -29.2 ps, on clock gate enables in the
+aligner, and hold repair inserted 4,078 buffers. The tree builder put the four
+lanes and the clock gates on one tree and the 402 ungated registers on
+another, then delayed the register tree with buffers to match the lanes'
+internal latency, so the top's registers arrive 316 to 714 ps after the
+``clk`` port.
+
+Global routing did not converge::
+
+   3284 congested edges: 3060 horizontal, 224 vertical   (after 25 rounds)
+   6377 congested edges                                   (after 75 rounds)
+
+Almost every overflow lies in the north strip and the top rows of the spine,
+beside the inner edges of lanes 1 and 2 (``runs/excerpts/mxu_top_route1_congestion.txt``).
+The nets are the sequencer's, the load path's, the B broadcast's and the
+scoreboard's. Over a lane the top routes only on M7, which runs north and
+south, so every east-west wire of the spine's logic that spread into the
+strip must share the strip's 10 um. The run was stopped after 75 rounds and
+restarted from the tree with the overflow kept and detailed routing bounded,
+so that the pass reaches a dirty GDS. It had not reached detailed routing at
+this record's commit.
+
+The next floorplan needs more east-west capacity at the north end: a taller
+north strip (with the 2:1 die, the spine widens by twice as much), or the
+spine's logic kept out of the strip over the lanes. Either is judged at
+global route before a new detailed route.
+
+Figures with the top at its tree stage and the routed lane, from the
+project's own checks (top wires estimated):
+
+========================  ==================  ==========================
+check                     figure              limit
+========================  ==================  ==========================
+clock insertion, flat     662 ps              595 ps
+clock skew, flat          198 ps              100 ps
+flat setup, SS, func      -62.4 ps            0 (``st_data`` outputs)
+flat hold, SS / FF        -25.6 / -14.8 ps    0
+idle-to-full power        13.8%               15%
+SLVT share, all           29.1%               35%
+========================  ==================  ==========================
+
+The shift mode's flat setup is -4016 ps, on the scan enable's ``clk``-side
+budget into the ring domain's flops under the 1,111 ps crossing bound. It is
+left for the next pass with the mode's constraints.

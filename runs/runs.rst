@@ -59,3 +59,13 @@ views, so those figures are estimates.
      - 0
      - 8,494 die, 27,688 cells placed
      - :doc:`first-pass`
+   * - top-route-1
+     - 4ea2522
+     - global route, stopped
+     - -29.2 after the tree
+     - not read
+     - repaired, 4,078 buffers
+     - 6,377 edges
+     - not routed
+     - 53,190 die
+     - :doc:`first-pass`
