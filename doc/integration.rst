@@ -21,8 +21,8 @@ balanced to the ``clk`` pin instead, store data would need about 541 + 555 +
 =========  ===================================  ==============================
 corner     mean ``clk`` latency to registers    source
 =========  ===================================  ==============================
-SS         not measured yet                     first clock tree
-FF         not measured yet                     first clock tree
+SS         not measured yet                     the routed top
+FF         not measured yet                     the routed top
 =========  ===================================  ==============================
 
 Ring ports are timed against ``ring_clk`` with 4 ns budgets, and the same

@@ -16,11 +16,11 @@ and placed four times around the top's spine.
 
 This is the first routed pass. The lane partition is routed to GDS with scan
 and its clock tree, and the sign-off command passes on it except for the
-items below. The top level is being taken through routing on the routed
-lane's views; it is not routed in any committed run yet. Nothing is signed
-off. Lane figures come from run lane-route-1 (commit b323ea3, record in
-`runs/first-pass.rst`), placement figures of the top from run top-place-2
-(commit 632355c), and the bench and mutants from `make ci`.
+items below. The top level is placed with its clock tree on the routed lane's
+views; its global routing overflows in the north strip, and it has no GDS
+yet. Nothing is signed off. Lane figures come from run lane-route-1 (commit
+b323ea3), the top's from run top-route-1 (commit 4ea2522), both recorded in
+`runs/first-pass.rst`, and the bench, coverage and mutants from `make ci`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,11 +32,12 @@ off. Lane figures come from run lane-route-1 (commit b323ea3, record in
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | 284 ps, 67 ps | sign-off, lane-route-1 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 198 ps, 662 ps with the top at its tree stage | `make check-clock-tree` |
 | setup slack at SS, top | 0 ps | -29.2 ps after its clock tree (clock gate enables) | flow, top-route-1 |
+| top global route | no overflow | 6,377 congested edges after 75 rounds, in the north strip | flow, top-route-1 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
 | SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% | `make check-slvt` |
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
-| idle-to-full standard-cell power | at most 15% | not measured yet | |
+| idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top at its tree stage without wires | `make check-idle-power` |
 | static IR drop | 1.0% lane, 2.0% top | not measured: the lane's power run stopped | sign-off, lane-route-1 |
 
 Closed: the specification and review table, the Murphi models (`make model`),
@@ -46,7 +47,8 @@ project's own checks (scan shift, four-state reset, flat timing, clock tree,
 SLVT share, utilisation), each seen to fail on a bad input.
 
 Open, each in `signoff/pending`: the top's routing, which overflows in the
-north strip beside lanes 1 and 2; the clock trees at both levels, over their
+north strip beside lanes 1 and 2, and with it every sign-off check of the top
+that needs a routed database; the clock trees at both levels, over their
 budgets; the lane's power, IR and parasitics, which stopped on bracketed
 buffer names that the flow no longer writes; the lane's slew; the idle power
 ratio; and the second revision. The RTL is frozen at commit 632355c; a later
