@@ -335,33 +335,36 @@ replace the estimates. The top is the larger miss, for three reasons:
 Twelve MACs a lane would save about 2,700 cells a lane and still leave the
 design about 30% over the first plan, so the parameter stays at 16.
 
-=================================  ======  =======================================
-unit                               cells   note
-=================================  ======  =======================================
-lane MAC array and accumulators    10,900  16 products of 8 by 8, three stages
-lane bank controllers, read select 6,000
-lane command and B queues          4,200   8 commands, 16 B groups
-lane port registers and skid       1,000   feedthrough buffers come at placement
-top aligner                        11,400
-top load path and buffer control   6,400
-top store collect                  10,000  four 8-entry quarter FIFOs
-top B broadcast                    5,100
-top sequencer and scoreboard       8,000
-top ring node, registers, resets   1,600
-=================================  ======  =======================================
+====================================  ======  =======================================
+unit                                  cells   note
+====================================  ======  =======================================
+lane MAC array and accumulators       10,900  16 products of 8 by 8, three stages
+lane bank controllers, read select    6,000
+lane command and B queues             4,200   8 commands, 16 B groups
+lane port registers and skid          1,000   feedthrough buffers come at placement
+top aligner                           11,400
+top load path and buffer control      6,400
+top store collect                     10,000  four 8-entry quarter FIFOs
+top B broadcast                       5,100
+top sequencer and scoreboard          8,000
+top ring node, registers, resets      1,600
+====================================  ======  =======================================
 
 The lane's outline at 52% utilization of its cells and banks is 56.4 by
-150.7 um. The spine is 84.5 um wide, and the die is 326.2 by 163.1 um.
+150.7 um. The spine is 104.3 um wide, and the die is 346.5 by 173.1 um.
 
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, about 328 by 164 um. From west to east it holds
+The die is a 2:1 rectangle, about 346 by 173 um. From west to east it holds
 ``u_lane0``, a 6 um channel, ``u_lane1``, the spine, ``u_lane2``, a 6 um channel
 and ``u_lane3``. The west lanes are placed R0 and the east lanes MY, so that
-every lane's bank column faces the spine. A north strip of about 10 um carries
+every lane's bank column faces the spine. A north strip of about 20 um carries
 the lanes' clock, reset and scan and the dispatch wires from the west edge to
-the sequencer. The top routes over a lane only on M7.
+the sequencer. The top routes over a lane only on M7, which runs north and
+south, so every east-west wire of the spine's logic that spreads beyond the
+spine needs the strip. At 10 um the strip's global routing did not converge
+(record First routed pass), and at 20 um it overflowed by 199 edges.
 
 The lane's height follows its bank column, four banks of 33.6 um plus halos,
 about 150 um. Its width follows from 52% utilization of the synthesized cells
@@ -408,5 +411,4 @@ RTL freeze
 The RTL is frozen at commit 632355c, the netlist of the first routed pass.
 Later RTL changes need a reason from a report, a review or a failing test,
 and each names it. The first routed pass leaves two candidates: the clock
-gate enables at the top (-29 ps after the tree) and the north strip's
-congestion, if a change of the floorplan does not remove it.
+gate enables at the top (-23 ps after the tree with the 20 um strip).

@@ -131,10 +131,24 @@ restarted from the tree with the overflow kept and detailed routing bounded,
 so that the pass reaches a dirty GDS. It had not reached detailed routing at
 this record's commit.
 
-The next floorplan needs more east-west capacity at the north end: a taller
-north strip (with the 2:1 die, the spine widens by twice as much), or the
-spine's logic kept out of the strip over the lanes. Either is judged at
-global route before a new detailed route.
+The north end needs more east-west capacity. Run top-strip-1 (commit bd197e3 with the strip changed) took the same
+netlist and lane views to global routing with a north strip of 20 um in
+place of 10 (``NORTH_STRIP`` in the floorplan generator). With the 2:1 die
+the spine widens by twice as much, from 84.0 to 104.3 um, and the die grows
+from 53,190 to 59,964 um2.
+
+=============================  ===============  ===============
+figure                         top-route-1      top-strip-1
+=============================  ===============  ===============
+north strip                    10 um            20 um
+setup WNS at placement         -92.2 ps         +2.5 ps
+setup WNS after the tree       -29.2 ps         -23.2 ps (1 endpoint)
+hold buffers after the tree    4,078            1,431
+global-route overflow          6,377, rising    199 on M4, at most 1 an edge
+=============================  ===============  ===============
+
+The floorplan now has the 20 um strip. Detailed routing of top-strip-1 did
+not run in this session.
 
 Figures with the top at its tree stage and the routed lane, from the
 project's own checks (top wires estimated):

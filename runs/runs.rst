@@ -69,3 +69,13 @@ views, so those figures are estimates.
      - not routed
      - 53,190 die
      - :doc:`first-pass`
+   * - top-strip-1
+     - bd197e3 with a 20 um strip
+     - global route
+     - -23.2 after the tree
+     - not read
+     - repaired, 1,431 buffers
+     - 199
+     - not routed
+     - 59,964 die
+     - :doc:`first-pass`

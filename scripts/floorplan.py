@@ -22,7 +22,7 @@ CORE_MARGIN = 0.54
 
 # TOP
 LANE_CHANNEL = 6.0
-NORTH_STRIP = 10.0
+NORTH_STRIP = 20.0  # the spine's logic routes east and west over the lanes only here
 SOUTH_MARGIN = 2.16
 WEST_MARGIN = 2.16
 MIN_SPINE = 70.0

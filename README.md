@@ -32,7 +32,7 @@ b323ea3), the top's from run top-route-1 (commit 4ea2522), both recorded in
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | 284 ps, 67 ps | sign-off, lane-route-1 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 198 ps, 662 ps with the top at its tree stage | `make check-clock-tree` |
 | setup slack at SS, top | 0 ps | -29.2 ps after its clock tree (clock gate enables) | flow, top-route-1 |
-| top global route | no overflow | 6,377 congested edges after 75 rounds, in the north strip | flow, top-route-1 |
+| top global route | no overflow | 6,377 congested edges after 75 rounds with a 10 um north strip; 199 with the 20 um strip now in the floorplan | flow, top-route-1 and top-strip-1 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
 | SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% | `make check-slvt` |
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
@@ -46,9 +46,9 @@ CI, scan insertion and stitching in the flow, the lane routed to GDS, and the
 project's own checks (scan shift, four-state reset, flat timing, clock tree,
 SLVT share, utilisation), each seen to fail on a bad input.
 
-Open, each in `signoff/pending`: the top's routing, which overflows in the
-north strip beside lanes 1 and 2, and with it every sign-off check of the top
-that needs a routed database; the clock trees at both levels, over their
+Open, each in `signoff/pending`: the top's detailed routing on the new
+floorplan with its 20 um north strip, and with it every sign-off check of the
+top that needs a routed database; the clock trees at both levels, over their
 budgets; the lane's power, IR and parasitics, which stopped on bracketed
 buffer names that the flow no longer writes; the lane's slew; the idle power
 ratio; and the second revision. The RTL is frozen at commit 632355c; a later
