@@ -2,11 +2,12 @@
 
 # M9 STRAPS
 # flow/mxu_top/pdn.tcl: width 1.6 um, spacing 1.6 um, pitch 25.2 um, offset
-# 6.3 um, VSS first. Centres of the first pair, as pdngen draws them.
+# 6.3 um, VSS first, 14 pairs across the die. Centres of the first pair, as
+# pdngen draws them.
 VSS_X = 6.84
 VDD_X = 10.04
 STRAP_PITCH = 25.2
-STRAPS = 13
+STRAPS = 14
 
 # BUMPS
 # Each rail has a bump every second strap and every 50.4 um up the die, so
