@@ -55,6 +55,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MXU_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
+# The tree builder leaves the registers behind clock gates up to 150 ps
+# apart, so each gate, leaf net and block pin is delayed after the tree to
+# the latest one (flow/clock_balance.tcl).
+export MXU_CTS_BALANCE = $(MXU_FLOW)/clock_balance.tcl
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/pre_global_route.tcl
 export POST_CTS_TCL = $(MXU_FLOW)/post_cts.tcl

@@ -10,7 +10,7 @@ IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_
            "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL"}
 
 # Settings of our own, by stage
-OWN_PREFIXES = {"floorplan": "MXU_FP_", "place": "MXU_SCAN_", "cts": "MXU_SDC"}
+OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_")}
 
 
 def stage_settings(stage):
@@ -21,9 +21,8 @@ def stage_settings(stage):
         stages = entry.get("stages")
         if stages is None or "All stages" in stages or stage in stages:
             names.add(name)
-    prefix = OWN_PREFIXES.get(stage)
-    if prefix:
-        names |= {name for name in os.environ if name.startswith(prefix)}
+    prefixes = OWN_PREFIXES.get(stage, ())
+    names |= {name for name in os.environ if name.startswith(prefixes)}
     return sorted(names - IGNORED)
 
 

@@ -39,3 +39,7 @@ export POST_GLOBAL_PLACE_TCL = $(MXU_FLOW)/mxu_lane/feedthrough.tcl
 # Leaf clusters stay small, so that the leaves beside the write arbiters
 # can take the ECO's flops without a new buffer.
 export CTS_CLUSTER_SIZE = 24
+
+# The banks' clock pins join the register tree after it is built, rather
+# than a delay chain of the macro tree that ended 40 ps after the registers.
+export MXU_CTS_DETACH = fakeregfile_*
