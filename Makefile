@@ -88,20 +88,22 @@ top-route: top-place
 	$(call orfs,mxu_top) finish MXU_LANE_RESULTS=$(LANE)/results
 
 # REPORTS
+# Reports and pictures read the run's own copy of the sources, so that they
+# can run beside the flow without changing what its next stage reads.
 .PHONY: lane-report top-report pictures lane-picture top-picture
 REPORT_STAGE ?= 3_3_place_gp
-lane-report: lane-sync
+lane-report:
 	$(call orfs,mxu_lane) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE)
 
-top-report: top-sync
+top-report:
 	$(call orfs,mxu_top) mxu-report MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 pictures: lane-picture top-picture
 
-lane-picture: lane-sync
+lane-picture:
 	$(call orfs,mxu_lane) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE)
 
-top-picture: top-sync
+top-picture:
 	$(call orfs,mxu_top) mxu-picture MXU_REPORT_SOURCE=$(REPORT_STAGE) MXU_LANE_RESULTS=$(LANE)/results
 
 # CI
