@@ -33,6 +33,14 @@ export MXU_SCAN_CHAINS = {clk 16 11} {ring_clk 27 1}
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 
+# CLOCK TREE
+# The lanes' latest internal clock path comes from their slow view, and
+# tree buffers that legalisation puts in a channel go back to the spine,
+# and clock gates move beside the root buffers of their own trees.
+export MXU_CTS_BLOCK_LIBS = $(MXU_LANE_RESULTS)/mxu_lane_slow.lib
+export MXU_CTS_SPINE_BLOCK = mxu_lane
+export MXU_CTS_STEPS = $(MXU_FLOW)/mxu_top/clock_spine.tcl $(MXU_FLOW)/mxu_top/clock_gates.tcl
+
 # ROUTING
 # The first routed top overflowed by about 3,000 edges in the north strip
 # beside lanes 1 and 2, where the spine's logic spreads over the lanes and
