@@ -2,7 +2,9 @@
 # Legalisation can move a tree buffer into a channel between two lanes or
 # beside them, and its net must then cross a lane, where the top has no
 # horizontal track. A buffer there that drives no block pin goes back to
-# the spine's nearest edge at the same height.
+# the spine's nearest edge at the same height, and one that drives a lane's
+# clock pin goes up into the north strip, where the pins are. Dummy loads
+# move with the rest.
 proc mxu_clock_to_spine {} {
   if {![info exists ::env(MXU_CTS_SPINE_BLOCK)]} {
     return
@@ -30,33 +32,36 @@ proc mxu_clock_to_spine {} {
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
-    set output ""
+    set clock 0
+    set drives_block 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output $iterm
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
       }
-    }
-    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-      continue
+      set clock 1
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set drives_block 1
+        }
+      }
     }
     lassign [$inst getLocation] x y
-    if {$y >= $top || ($x > $west && $x < $east)} {
+    if {!$clock || $y >= $top || ($x > $west && $x < $east)} {
       continue
-    }
-    set drives_block 0
-    foreach load [[$output getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set drives_block 1
-      }
     }
     if {$drives_block} {
-      continue
+      set y [expr {$top + $margin}]
+    } else {
+      set x [expr {$x <= $west ? $west + $margin : $east - $margin - [[$inst getMaster] getWidth]}]
     }
-    set x [expr {$x <= $west ? $west + $margin : $east - $margin - [[$inst getMaster] getWidth]}]
     $inst setLocation $x $y
     incr moved
   }
-  puts "Moved $moved clock buffers from the channels to the spine"
+  puts "Moved $moved clock buffers from the channels"
 }
 
 mxu_clock_to_spine

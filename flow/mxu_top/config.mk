@@ -35,19 +35,15 @@ export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
 # The lanes' latest internal clock path comes from their slow view, and
-# tree buffers that legalisation puts in a channel go back to the spine,
+# tree buffers that legalisation puts in a channel leave it,
 # and clock gates move beside the root buffers of their own trees.
 export MXU_CTS_BLOCK_LIBS = $(MXU_LANE_RESULTS)/mxu_lane_slow.lib
 export MXU_CTS_SPINE_BLOCK = mxu_lane
 export MXU_CTS_STEPS = $(MXU_FLOW)/mxu_top/clock_spine.tcl $(MXU_FLOW)/mxu_top/clock_gates.tcl
 
 # ROUTING
-# The first routed top overflowed by about 3,000 edges in the north strip
-# beside lanes 1 and 2, where the spine's logic spreads over the lanes and
-# only the strip routes east and west. Global routing keeps its overflow so
-# that the pass reaches GDS, and detailed routing stops after 6 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 6
+# Global routing is stock. Its only overflow on the 20 um strip came from two
+# clock nets that crossed lane 1 from a buffer in a channel (clock_spine.tcl).
 
 # GDS
 # The lanes' own layout is merged in. The kit's SRAMs have no layout.
