@@ -79,3 +79,13 @@ views, so those figures are estimates.
      - not routed
      - 59,964 die
      - :doc:`first-pass`
+   * - lane-route-2
+     - 804a2b1
+     - GDS, sign-off
+     - -3.5 (bwd feedthrough output), +53.9 inside
+     - -16
+     - +9.2
+     - 0
+     - 0
+     - 8,494 die, 58% utilisation
+     - :doc:`clock-balance`

@@ -1,0 +1,109 @@
+Clock balance after the tree
+============================
+
+The first routed pass left the registers of one lane 94 ps apart and the
+whole hierarchy 198 ps apart, against the specification's 100 ps of skew. We
+traced where the spread came from on the routed lane of run lane-route-1 and
+on the placed top of run top-strip-1, changed the clock tree stage, and
+rebuilt the lane from its tree onwards (run lane-route-2, commit 804a2b1).
+
+Cause
+-----
+
+The tree builder puts every clock gate and every macro clock pin on one
+"macro" tree and the ungated registers on another. It balances the two trees
+against each other but treats each clock gate as a plain sink, so the gated
+trees below them end wherever their depth takes them. In the lane the 40 gate
+clock pins arrived between 155 and 227 ps at SS, and the registers behind them
+between 264 and 334 ps. The bank clock pins were delayed to the register tree
+by a chain of six BUFx12 and came 40 ps after the registers::
+
+   g_bank[0].u_bank/u_bank/u_macro/wclk    fakeregfile_128x64    356.9
+    <- delaybuf_28_clk/Y                                          328.8 fanout 4
+   ...
+    <- delaybuf_23_clk/Y                                          208.6 fanout 2
+    <- clkbuf_leaf_6_clk/Y                                        185.6 fanout 3
+
+At the top the same happens with 62 gates, and each lane's clock pin is a
+sink whose internal latency (240 to 297 ps in the lane's slow view) the
+builder adds. The top's worst setup path after the tree, from ``ld_valid``
+into the enable of the load path's port gate, had a further cause: that gate
+stood 32 um from the root buffer of its own tree, and its single-strength
+output lost 118 ps on the wire.
+
+Fix
+---
+
+* The bank clock pins are taken off the clock before the tree
+  (``MXU_CTS_DETACH``) and joined to the nearest leaf net of the ungated
+  register tree after it.
+* After the tree, every clock gate, every leaf net of the ungated tree and
+  every block clock pin is a group. Each group that ends more than 12 ps
+  before the latest one is delayed by one buffer a round until none does
+  (``flow/clock_balance.tcl``). The target stays at the latest group before
+  balancing, since each inserted buffer also changes the load upstream. A
+  first version that moved the target every round climbed by 11 to 32 ps a
+  round and never stopped.
+* At the top only, clock gates move beside their tree's root buffer, and
+  tree buffers that legalisation put into a channel between lanes move out
+  of it (``flow/mxu_top/clock_gates.tcl``, ``flow/mxu_top/clock_spine.tcl``).
+
+Figures
+-------
+
+The lane figures are arrivals at SS from the clock port, with the port's
+driving cell, read by sta on each database. The "placed" rows ran the tree
+stage on the placed lane of lane-route-1, with placement parasitics. The
+routed rows read the extracted SPEF.
+
+=====================================  ==================  ==================
+lane                                   before              after
+=====================================  ==================  ==================
+group latest arrivals, placed          180 to 332 ps       317 to 339 ps
+hold buffers after the tree, placed    1,043 (new netlist)  823
+registers and banks, routed            264 to 358 ps       305 to 355 ps
+balance buffers added                  none                153 (130 BUFx4, 23 BUFx12)
+=====================================  ==================  ==================
+
+The 1,043 hold buffers come from the lane's rebuilt netlist without the
+balance, so that comparison mixes two placements. After routing, the bank
+clock pins still spread over 45 ps (310 to 355 ps), since each is joined to
+a different leaf; the registers alone lie within 305 to 348 ps.
+
+The top figures come from the tree stage run on the placed top of
+top-strip-1, with the views of lane-route-1, 4 threads.
+
+===========================  ===========  ===========  ===========  ===========
+top                          top-strip-1  balance      gates moved  channels
+===========================  ===========  ===========  ===========  ===========
+group latest arrivals        545 to 669   657 to 678   657 to 678   657 to 678
+worst setup after repair     -23.2 ps     -18.4 ps     -6.5 ps      -6.5 ps
+hold buffers                 1,431        1,291        1,476        not read
+global-route overflow        199          not run      198          0
+===========================  ===========  ===========  ===========  ===========
+
+All 198 overflowed edges of the third trial were on two clock nets,
+``clknet_leaf_16_clk`` and ``clknet_1_0_0_clk``. Their leaf buffer stood in
+the channel between lanes 0 and 1 and drove both lane 0's clock pin in the
+north strip and a delay chain in the spine, so both nets crossed lane 1,
+where the top has no horizontal track::
+
+   violation type: Horizontal congestion
+     srcs: net:clknet_leaf_16_clk
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (82.0800, 101.4600) - (82.6500, 102.0300) on Layer -
+
+The fourth trial's hold repair printed a buffer count that restarted during
+the run, so the table leaves it out. It also left one scan
+path into ``u_load_path/u_aligner/dist_valid`` 10.2 ps short of its 10 ps
+hold margin, so about -0.2 ps at FF before routing.
+
+Open
+----
+
+* Insertion delay grows with the balance: the top's groups now end near
+  670 ps at placement, over the specification's 595 ps. The three gated
+  trees of the aligner and the load port (508 to 530 registers each) spread
+  over about 100 ps inside themselves, so the top cannot be balanced below
+  that by delaying whole groups.
+* The lane's tree is 305 to 355 ps from its port, against the plan's 250 ps.
