@@ -309,6 +309,14 @@ the top at its tree stage the latest register saw 662 ps and the registers
 spread over 198 ps. The tree is built from BUFx12 with the wires estimated
 on M5.
 
+After the tree, every clock gate, leaf net of the ungated tree and block clock
+pin is delayed by buffers to the latest such group, and the lane's bank clock
+pins join the register tree instead of the tree builder's delay chain (record
+Clock balance after the tree). The routed lane's registers and banks then lie
+305 to 355 ps after its port. Insertion grows with the balance, so the 595 ps
+limit through the hierarchy rests on shortening the top's gated trees, whose
+aligner and load-port branches spread over about 100 ps inside themselves.
+
 Clock gates are the wrapper ``mxu_icg`` around the kit's ICG cell, with its
 test enable on ``scan_en`` and its domain's reset ORed into the enable.
 
