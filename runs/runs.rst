@@ -89,3 +89,13 @@ views, so those figures are estimates.
      - 0
      - 8,494 die, 58% utilisation
      - :doc:`clock-balance`
+   * - top-route-2
+     - a9f4a21
+     - detailed route, stopped
+     - +0.3 after global routing
+     - 0
+     - repaired, 1,417 buffers
+     - 0
+     - 32,523 after the first pass
+     - 59,964 die
+     - :doc:`top-route-2`

@@ -10,52 +10,55 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Routed lane partition, run lane-route-1](runs/pictures/mxu_lane_routed.png)
+![Routed lane partition, run lane-route-2](runs/pictures/mxu_lane_routed.png)
 
 ## Status
 
-This is the first routed pass. The lane partition is routed to GDS with scan
-and its clock tree, and the sign-off command passes on it except for the
-items below. The top level is placed with its clock tree on the routed lane's
-views; its global routing overflows in the north strip, and it has no GDS
-yet. Nothing is signed off. Lane figures come from run lane-route-1 (commit
-b323ea3), the top's from run top-route-1 (commit 4ea2522), both recorded in
-`runs/first-pass.rst`, and the bench, coverage and mutants from `make ci`.
+This is the first routed pass. The lane partition is routed to GDS with scan,
+its clock tree and the clock balance, and the sign-off command passes on it
+except for the three small misses below. The top level, on the routed lane's
+views, is placed with its tree and globally routed with no overflow, and
+meets setup there; its detailed routing did not finish, so it has no GDS and
+no sign-off run yet. Nothing is signed off. Lane figures come from run
+lane-route-2 (commit 804a2b1), the top's from run top-route-2 (commit
+a9f4a21), recorded in `runs/clock-balance.rst` and `runs/top-route-2.rst`;
+the bench, coverage and mutants from `make ci`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| lane setup / hold after routing | 0 ps, SS / FF, both modes | +25.6 / +4.4 ps without the 1,344 feedthrough nets' wires; -5.4 ps setup with them | sign-off and `make check-flat-timing`, lane-route-1 |
-| lane DRC, LVS, antennas, grid, equivalence, crossings | clean | clean | sign-off, lane-route-1 |
-| lane slew | Liberty's 320 ps | 12 pins over, worst 405 ps at SS | sign-off, lane-route-1 |
-| lane clock tree | 250 ps insertion, 40 ps skew (plan) | 284 ps, 67 ps | sign-off, lane-route-1 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 198 ps, 662 ps with the top at its tree stage | `make check-clock-tree` |
-| setup slack at SS, top | 0 ps | -29.2 ps after its clock tree (clock gate enables) | flow, top-route-1 |
-| top global route | no overflow | 6,377 congested edges after 75 rounds with a 10 um north strip; 199 with the 20 um strip now in the floorplan | flow, top-route-1 and top-strip-1 |
+| lane setup / hold after routing | 0 ps, SS / FF, both modes | -3.5 ps on a bwd feedthrough output (8 endpoints), +53.9 ps inside; hold +9.2 ps | sign-off, lane-route-2 |
+| lane DRC, LVS, grid, equivalence, crossings, parasitics | clean | clean (antennas: N/A, the kit has no antenna rules) | sign-off, lane-route-2 |
+| lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | one pin at 335 ps; five clock pins at 64.3 ps | sign-off, lane-route-2 |
+| lane clock tree | 250 ps insertion, 40 ps skew (plan) | registers and banks 305 to 355 ps from the port; port skew 25 ps | sta on the extracted lane and sign-off, lane-route-2 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the balanced top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
+| setup slack at SS, top | 0 ps | +0.3 ps after global routing (estimated wires) | flow, top-route-2 |
+| top global route | no overflow | none | flow, top-route-2 |
+| top detailed route, GDS | clean | 32,523 violations after the first pass, then stopped | flow, top-route-2 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
-| SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% | `make check-slvt` |
+| SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% (lane-route-1, top-route-1) | `make check-slvt` |
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
-| idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top at its tree stage without wires | `make check-idle-power` |
-| static IR drop | 1.0% lane, 2.0% top | not measured: the lane's power run stopped | sign-off, lane-route-1 |
+| idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top of top-route-1 at its tree stage without wires | `make check-idle-power` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.29% (VDD and VSS); top not measured | sign-off, lane-route-2 |
 
 Closed: the specification and review table, the Murphi models (`make model`),
 the RTL of both levels, the bench with its twelve runs, coverage and mutants in
-CI, scan insertion and stitching in the flow, the lane routed to GDS, and the
+CI, scan insertion and stitching in the flow, the lane routed to GDS, the
+top's crossing entries (checked on the top at its tree stage), and the
 project's own checks (scan shift, four-state reset, flat timing, clock tree,
-SLVT share, utilisation), each seen to fail on a bad input.
+SLVT share, utilisation, idle power), each seen to fail on a bad input.
 
-Open, each in `signoff/pending`: the top's detailed routing on the new
-floorplan with its 20 um north strip, and with it every sign-off check of the
-top that needs a routed database; the clock trees at both levels, over their
-budgets; the lane's power, IR and parasitics, which stopped on bracketed
-buffer names that the flow no longer writes; the lane's slew; the idle power
-ratio; and the second revision. The RTL is frozen at commit 632355c; a later
-change needs a reason from a report, a review or a failing test. The design
-is about 38% over its planned size (see the plan's Sizes section). A stream
-whose A and B groups collide in one bank runs at 73 to 82% of peak (design
-review R19).
+Open, each in `signoff/pending`: the top's detailed routing and GDS, and with
+them every sign-off check of the top that needs a routed database and the
+own checks on the routed top; the clock insertion through the hierarchy,
+which the balance raises to about 680 ps against 595 ps; the lane's three
+small misses, for which an ECO on the routed lane is not written yet; and the
+second revision. The RTL is frozen at commit 632355c; a later change needs a
+reason from a report, a review or a failing test. The design is about 38%
+over its planned size (see the plan's Sizes section). A stream whose A and B
+groups collide in one bank runs at 73 to 82% of peak (design review R19).
 
 ## Tools
 
