@@ -70,11 +70,13 @@ balance, so that comparison mixes two placements. After routing, the bank
 clock pins still spread over 45 ps (310 to 355 ps), since each is joined to
 a different leaf; the registers alone lie within 305 to 348 ps.
 
-The top figures come from the tree stage run on the placed top of
-top-strip-1, with the views of lane-route-1, 4 threads.
+The top figures come from three trials of the tree stage and global routing
+on the placed top of top-strip-1, with the views of lane-route-1, 4 threads:
+cts-top-1 with the balance alone, cts-top-2 with the clock gates moved as
+well, and cts-top-3 with the channel clean-up in its final form.
 
 ===========================  ===========  ===========  ===========  ===========
-top                          top-strip-1  balance      gates moved  channels
+top                          top-strip-1  cts-top-1    cts-top-2    cts-top-3
 ===========================  ===========  ===========  ===========  ===========
 group latest arrivals        545 to 669   657 to 678   657 to 678   657 to 678
 worst setup after repair     -23.2 ps     -18.4 ps     -6.5 ps      -6.5 ps
@@ -82,7 +84,7 @@ hold buffers                 1,431        1,291        1,476        not read
 global-route overflow        199          not run      198          0
 ===========================  ===========  ===========  ===========  ===========
 
-All 198 overflowed edges of the third trial were on two clock nets,
+All 198 overflowed edges of cts-top-2 were on two clock nets,
 ``clknet_leaf_16_clk`` and ``clknet_1_0_0_clk``. Their leaf buffer stood in
 the channel between lanes 0 and 1 and drove both lane 0's clock pin in the
 north strip and a delay chain in the spine, so both nets crossed lane 1,
@@ -93,7 +95,7 @@ where the top has no horizontal track::
      comment: capacity:0 usage:1 overflow:1
      bbox = (82.0800, 101.4600) - (82.6500, 102.0300) on Layer -
 
-The fourth trial's hold repair printed a buffer count that restarted during
+The hold repair of cts-top-3 printed a buffer count that restarted during
 the run, so the table leaves it out. It also left one scan
 path into ``u_load_path/u_aligner/dist_valid`` 10.2 ps short of its 10 ps
 hold margin, so about -0.2 ps at FF before routing.
