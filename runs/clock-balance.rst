@@ -109,3 +109,28 @@ Open
   over about 100 ps inside themselves, so the top cannot be balanced below
   that by delaying whole groups.
 * The lane's tree is 305 to 355 ps from its port, against the plan's 250 ps.
+
+ECO trial on the routed lane
+----------------------------
+
+A trial ECO round on the database of lane-route-2, outside the flow, looked
+at the lane's three misses. Its timing was read in sta with the extracted
+wires of lane-route-2 and matched sign-off's figures before the edits.
+
+* The bwd and fwd feedthrough buffers with less than 2 ps of slack (14
+  cells) went from BUFx4 LVT to BUFx4 SLVT, which shares the layout, so no
+  wire changes. The worst output setup went from -3.5 to +1.0 ps.
+* The slew driver of ``place2270`` went from BUFx2 LVT to SLVT, giving
+  313 ps against 320 ps, again without a wire change. The lane's SLVT
+  cells rose by 15 to 9,089 of 27,196 (33.4%).
+* The five clock pins at 64.3 ps hang on one leaf of the store gate's tree,
+  whose 73 um of M2 and M3 wire detours south and back for a 45 um box; the
+  driver's own output slew is 11 ps. Splitting the leaf needed detailed
+  routing, which stopped first on a pin without an access point (DRT-1231)
+  on an untouched net and, after that net's wire was destroyed too, still
+  had 517 violations after two iterations (81 minutes). It was stopped, so
+  the clock slew after the ECO is not measured.
+
+The two threshold swaps can be a scripted stage on the routed lane with a
+new GDS only. The clock leaf needs another fix or a routing run that touches
+only its nets.
