@@ -96,6 +96,6 @@ views, so those figures are estimates.
      - 0
      - repaired, 1,417 buffers
      - 0
-     - 32,523 after the first pass
+     - 8,221 after the second pass
      - 59,964 die
      - :doc:`top-route-2`

@@ -6,8 +6,8 @@ on the views of the routed lane of run lane-route-2, 8 threads. It is the
 first top run with the 20 um north strip, the clock balance and the channel
 clean-up of the tree (record Clock balance after the tree). It reached
 detailed routing with no global-route overflow and met setup after global
-routing. Detailed routing did not finish within the working session and the
-run was stopped, so the top still has no GDS and no sign-off run.
+routing. Detailed routing was stopped in its third pass, so the top still
+has no GDS and no sign-off run.
 
 Clock tree
 ----------
@@ -35,6 +35,7 @@ global-route overflow                       199             0
 setup WNS after global routing's repair     not run         +0.3 ps
 hold buffers after global routing           not run         1,165
 detailed-route violations, first pass       not run         32,523
+detailed-route violations, second pass      not run         8,221
 ==========================================  ==============  ==============
 
 The tree step's hold repair stopped 15.6 ps short of its 10 ps margin on
@@ -43,7 +44,11 @@ routing met the margin everywhere. Global routing's repair also fixed 339
 slew and 2 capacitance violations with 476 buffers.
 
 Detailed routing took 47 minutes for its first pass over the top (the lane's
-took 14), ending with 32,523 violations against the lane's 12,793.
+took 14), ending with 32,523 violations against the lane's 12,793, and 50
+minutes for the second, which left 8,221. The run was stopped at the start
+of the third. Where the violations lie was not read: the router writes its
+report only at the end, so the next run should ask for one each iteration
+(``-drc_report_iter_step``).
 
 Not done
 --------

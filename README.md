@@ -35,7 +35,7 @@ the bench, coverage and mutants from `make ci`.
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the balanced top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
 | setup slack at SS, top | 0 ps | +0.3 ps after global routing (estimated wires) | flow, top-route-2 |
 | top global route | no overflow | none | flow, top-route-2 |
-| top detailed route, GDS | clean | 32,523 violations after the first pass, then stopped | flow, top-route-2 |
+| top detailed route, GDS | clean | 8,221 violations after the second pass (32,523 after the first), then stopped | flow, top-route-2 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
 | SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% (lane-route-1, top-route-1) | `make check-slvt` |
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
