@@ -127,5 +127,5 @@ mxu-report:
 
 mxu-picture:
 	$(OPENROAD_CMD) $(MXU_FLOW)/def.tcl
-	$(PYTHON_EXE) $(MXU_INPUTS)/scripts/picture.py $(RESULTS_DIR)/$(MXU_REPORT_SOURCE).def $(REPORTS_DIR)/$(DESIGN_NAME)_$(MXU_REPORT_SOURCE).png \
+	$(PYTHON_EXE) $(MXU_INPUTS)/scripts/picture.py $(OBJECTS_DIR)/picture_$(MXU_REPORT_SOURCE).def $(REPORTS_DIR)/$(DESIGN_NAME)_$(MXU_REPORT_SOURCE).png \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -12,6 +12,11 @@ IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_
 # Settings of our own, by stage
 OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_")}
 
+# Layouts are read only when the final stage merges them, and a GDS file
+# carries its write time, so an unchanged block's new GDS would otherwise
+# restart every stage of the level above.
+LAYOUTS = (".gds", ".gds.gz", ".oas")
+
 
 def stage_settings(stage):
     table = pathlib.Path(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
@@ -35,7 +40,7 @@ def digest(stage):
         lines.append(f"{name}={value}")
         for word in value.split():
             path = pathlib.Path(word)
-            if path.is_file():
+            if path.is_file() and (stage == "final" or not word.endswith(LAYOUTS)):
                 lines.append(f"  {word} {hashlib.sha256(path.read_bytes()).hexdigest()}")
     return "\n".join(lines) + "\n"
 
