@@ -71,6 +71,17 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
+# THRESHOLD ECO
+# After detailed routing, endpoints short of setup and pins over their slew
+# limit get SLVT cells of the same layout, so that no wire changes
+# (flow/eco.tcl). The setup margin covers the gap between the flow's
+# extraction and sign-off's.
+export PRE_FILLCELL_TCL = $(MXU_FLOW)/eco.tcl
+export MXU_ECO_SETUP_MARGIN = 5
+export MXU_ECO_HOLD_MARGIN = 2
+export MXU_ECO_MAX_SWAPS = 300
+export MXU_ECO_EXTRACT = $(MXU_FLOW)/eco_extract.tcl
+
 # STAGE STAMPS
 # Each stage also depends on a digest of its settings and of the files that
 # they name, so that a changed setting restarts the flow from its stage.
@@ -88,6 +99,7 @@ $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(MXU_STAMPS)/place
 $(RESULTS_DIR)/4_1_cts.odb: $(MXU_STAMPS)/cts
 $(RESULTS_DIR)/5_1_grt.odb: $(MXU_STAMPS)/grt
 $(RESULTS_DIR)/5_2_route.odb: $(MXU_STAMPS)/route
+$(RESULTS_DIR)/5_3_fillcell.odb: $(MXU_STAMPS)/eco
 $(RESULTS_DIR)/6_1_fill.odb: $(MXU_STAMPS)/final
 
 # SETTINGS FOR THE FLOORPLAN CHECK

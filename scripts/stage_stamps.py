@@ -10,7 +10,13 @@ IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_
            "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL"}
 
 # Settings of our own, by stage
-OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_")}
+OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_"),
+                "eco": ("MXU_SDC", "MXU_ECO_")}
+
+# Settings that the flow counts to the detailed route but that act after
+# it: the ECO before filler placement has a stage of its own, so that a
+# changed ECO does not route the level again.
+MOVED = {"PRE_FILLCELL_TCL": "eco"}
 
 # Layouts are read only when the final stage merges them, and a GDS file
 # carries its write time, so an unchanged block's new GDS would otherwise
@@ -24,7 +30,10 @@ def stage_settings(stage):
     names = set()
     for name, entry in known.items():
         stages = entry.get("stages")
-        if stages is None or "All stages" in stages or stage in stages:
+        if name in MOVED:
+            if MOVED[name] == stage:
+                names.add(name)
+        elif stages is None or "All stages" in stages or stage in stages:
             names.add(name)
     prefixes = OWN_PREFIXES.get(stage, ())
     names |= {name for name in os.environ if name.startswith(prefixes)}

@@ -1,0 +1,233 @@
+# THRESHOLD ECO ON THE ROUTED LEVEL
+# Sourced before filler placement (PRE_FILLCELL_TCL) on the detail-routed
+# database. It only swaps cells between threshold flavors of one layout, so
+# no cell moves and no wire changes: the routed wires stay valid and only a
+# new GDS and new views follow.
+#
+# It reads the level's own extraction at both corners, then
+#  1. for each endpoint under MXU_ECO_SETUP_MARGIN ps of setup slack at the
+#     slow corner, swaps the slowest LVT or RVT cells of its worst path to
+#     SLVT, one at a time, until the endpoint meets the margin;
+#  2. swaps a cell back if its output then misses MXU_ECO_HOLD_MARGIN ps of
+#     hold at the fast corner and had it before;
+#  3. swaps to SLVT the driver of each pin over its slew limit at the slow
+#     corner.
+# Every swap is written to the log as "eco: ...", with the figures before
+# and after.
+
+set eco_setup_margin $::env(MXU_ECO_SETUP_MARGIN)
+set eco_hold_margin $::env(MXU_ECO_HOLD_MARGIN)
+set eco_max_swaps $::env(MXU_ECO_MAX_SWAPS)
+set eco_block [ord::get_db_block]
+
+# PARASITICS
+# The flow's own extraction, as its final report makes it, in a session of
+# its own (MXU_ECO_EXTRACT), and read here for each corner. Port
+# budgets ask for clock arrivals while the SDC is read, so the SDC is read
+# again once the parasitics are in.
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set ::env(MXU_ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(MXU_ECO_SPEF) $eco_spef
+file delete $eco_spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(MXU_ECO_EXTRACT) \
+  > $::env(LOG_DIR)/5_3_eco_extract.log 2>@1
+if {![file exists $eco_spef]} {
+  error "eco: no extraction, see $::env(LOG_DIR)/5_3_eco_extract.log"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(MXU_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+set_cmd_units -time ps -capacitance fF
+
+proc eco_faster {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+# A cell that drives a clock net belongs to the tree and is left alone.
+proc eco_on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_db_inst {pin} {
+  return [sta::sta_to_db_inst [$pin instance]]
+}
+
+# The cells of the worst path to a pin, slowest first, with their delays.
+proc eco_path_cells {endpoint} {
+  set ends [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set cells {}
+  set last_inst ""
+  set last_arrival 0.0
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![$pin is_top_level_port]} {
+      set inst [eco_db_inst $pin]
+      if {$inst eq $last_inst && [get_property $pin direction] eq "output"} {
+        lappend cells [list [expr {$arrival - $last_arrival}] $inst]
+      }
+      set last_inst $inst
+    } else {
+      set last_inst ""
+    }
+    set last_arrival $arrival
+  }
+  return [lsort -real -decreasing -index 0 $cells]
+}
+
+proc eco_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc eco_hold {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc eco_swap {inst master} {
+  replace_cell [get_cells [$inst getName]] $master
+}
+
+# The sta's own figures are in seconds.
+proc eco_worst {min_max} {
+  return [expr {1e12 * [sta::worst_slack_cmd $min_max]}]
+}
+
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" [eco_worst max] [eco_worst min]]
+
+# SETUP
+set swaps {}
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack]
+set endpoints {}
+foreach end $ends {
+  lappend endpoints [get_property $end endpoint]
+}
+puts "eco: [llength $endpoints] endpoints under $eco_setup_margin ps of setup slack"
+foreach endpoint $endpoints {
+  set before [eco_slack $endpoint]
+  set slack $before
+  while {$slack < $eco_setup_margin && [llength $swaps] < $eco_max_swaps} {
+    set done 0
+    foreach cell [eco_path_cells $endpoint] {
+      lassign $cell delay inst
+      if {[eco_on_clock $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set faster [eco_faster $master]
+      if {$faster eq ""} {
+        continue
+      }
+      set hold [eco_hold $inst]
+      eco_swap $inst $faster
+      lappend swaps [list $inst $master $hold]
+      puts [format "eco: setup %s: %s from %s to %s (%.1f ps in the path)" \
+        [get_full_name $endpoint] [$inst getName] $master $faster $delay]
+      set done 1
+      break
+    }
+    if {!$done} {
+      break
+    }
+    set slack [eco_slack $endpoint]
+  }
+  puts [format "eco: setup %s: %.1f to %.1f ps" [get_full_name $endpoint] $before $slack]
+}
+
+# HOLD
+# A swapped cell whose output had the hold margin and lost it goes back.
+set kept {}
+foreach swap $swaps {
+  lassign $swap inst master hold_before
+  set hold [eco_hold $inst]
+  if {$hold < $eco_hold_margin && $hold < $hold_before} {
+    puts [format "eco: hold %s: %.1f ps against %.1f before, back to %s" \
+      [$inst getName] $hold $hold_before $master]
+    eco_swap $inst $master
+  } else {
+    lappend kept $swap
+  }
+}
+puts "eco: [llength $kept] setup swaps kept of [llength $swaps]"
+
+# SLEW
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set text [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  } else {
+    set iterm [[eco_db_inst $pin] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [eco_on_clock $driver]} {
+    puts "eco: slew $name: $slew ps, no data driver to swap"
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set faster [eco_faster $master]
+  if {$faster eq ""} {
+    puts "eco: slew $name: $slew ps, driver [$driver getName] ($master) has no faster flavor"
+    continue
+  }
+  eco_swap $driver $faster
+  incr slew_swaps
+  set after [get_property $pin slew_max]
+  puts [format "eco: slew %s: %.1f ps, driver %s from %s to %s, %.1f ps" $name $slew \
+    [$driver getName] $master $faster $after]
+}
+puts "eco: $slew_swaps slew swaps"
+
+puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" [eco_worst max] [eco_worst min]]
