@@ -134,3 +134,38 @@ wires of lane-route-2 and matched sign-off's figures before the edits.
 The two threshold swaps can be a scripted stage on the routed lane with a
 new GDS only. The clock leaf needs another fix or a routing run that touches
 only its nets.
+
+The two swaps became the flow's threshold ECO stage (record Threshold ECO
+on the routed lane, run lane-eco-1).
+
+Lane tree diagnosis
+-------------------
+
+The lane's clock arrivals were read in OpenSTA at SS on the routed lane
+(the clock tree of lane-route-2, in the database of the first lane-eco-1
+attempt, whose ECO touched no clock cell), with its extraction and the
+functional SDC: late rise, with the SDC's derate and port driver, from the
+``clk`` port to all 3,223 register clock pins and the 8 bank clock pins.
+
+* Registers arrive at 304.6 to 348.2 ps (mean 321.5), the bank pins at
+  310.1 to 355.1 ps; 50.5 ps of skew in all.
+* The latest sink, ``g_bank[2]`` read clock: 40.1 ps of port wire, three
+  BUFx12 levels (94.2 ps), then seven balance buffers (192.7 ps). The
+  attach step hung the bank pins on leaves that drive clock gates (141 to
+  160 ps), since it counts a clock gate as a register, and the balance
+  then added 4 to 7 BUFx4 in front of each bank pin, 43 in all.
+* Every group got some balance buffers: gates and leaves 1 to 3 (24 to
+  78 ps). The tree's 616 buffers (448 CTS BUFx12, 15 CTS delay buffers,
+  153 balance buffers) make 73% of the mean latency.
+* Spread inside a group is 0.1 to 20.4 ps; the store gate's tree is the
+  widest, with a 21 ps leaf-wire detour.
+* Swapping the RTL's ICGx1 from RVT to SLVT (same layout) moved the
+  registers from 304.6-348.2 to 293.6-336.5 ps in sta.
+
+Estimated from those delays, not yet run: attaching the bank pins to
+register leaves by arrival and giving the balance a tolerance (groups
+already within it left alone) would put the registers near 254 to 295 ps;
+SLVT clock gates, fewer gate-tree levels (the tree builder clusters at most
+four gate pins) and a root buffer at the port would each take 10 to 25 ps
+more. The plan's 250 ps needs most of them, and each means the lane's tree,
+routing and views are rebuilt, and then the top.

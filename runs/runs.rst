@@ -99,3 +99,13 @@ views, so those figures are estimates.
      - 8,221 after the second pass
      - 59,964 die
      - :doc:`top-route-2`
+   * - lane-eco-1
+     - e9031cb
+     - GDS, sign-off
+     - +1.0 (fwd feedthrough output)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,494 die, 34 cells swapped to SLVT
+     - :doc:`lane-eco-1`
