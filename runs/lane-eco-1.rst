@@ -78,14 +78,13 @@ cells swapped to SLVT                       none            34
 ==========================================  ==============  ==============
 
 The worst setup path is now ``fwd_in[140]`` to ``fwd_out[140]``, the one
-the stage could not swap. Slack and electrical failed in that run only
-because their pending rows no longer matched a miss ("nothing fails under
-the pending row"); the rows are removed, and the two checks, run again on
-their own (``--only slack,electrical``) with the rows gone, passed (setup
-+1.02 ps, hold +9.16 ps). Sign-off's verdict on lane-eco-1 is FAIL
-for that reason, with clocks open on the clock-pin slew and the record
-open; every other check passed, among them routing, LVS, DRC, equivalence,
-gate-level simulation, crossings, power and IR.
+the stage could not swap. The first sign-off run on lane-eco-1 failed slack
+and electrical only because their pending rows no longer matched a miss
+("nothing fails under the pending row"). With the rows removed, the full run
+gives SIGNOFF OPEN: 26 checks passed, among them routing, LVS, DRC,
+equivalence, gate-level simulation, crossings, power and IR (0.29% on VDD),
+with clocks open on the clock-pin slew and the record open. Sign-off's
+figures: setup +1.02 ps, hold +9.16 ps, 39.5 mW, cell area 3,636.5 um2.
 
 Excerpt: ``runs/excerpts/mxu_lane_eco1_signoff.txt``.
 
