@@ -420,3 +420,14 @@ The RTL is frozen at commit 632355c, the netlist of the first routed pass.
 Later RTL changes need a reason from a report, a review or a failing test,
 and each names it. The first routed pass leaves two candidates: the clock
 gate enables at the top (-23 ps after the tree with the 20 um strip).
+
+Changes after the freeze:
+
+- The lane's three assertions (b queue, command queue, load port) are
+  judged only once the lane's reset has been low. The reason is the top's
+  gate-level run from the third random start, in the sign-off of run
+  top-route-3: the b queue's assertion fired at the first clk edges, while
+  the lane's reset input still came from the top's reset synchronizer,
+  whose registers had not yet been reset. The change adds no logic to the
+  netlist: the register that records the reset drives only the
+  assertions.

@@ -54,8 +54,19 @@ module mxu_lane_bqueue
 
   assign popped_data = entries[popped_slot];
 
+  // The check below is judged once reset has acted. The lane's reset comes
+  // from the top's synchronizer, so from a random start (the top's
+  // gate-level runs) the lane can run a few cycles on its start state
+  // before its reset arrives.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(port_valid && !pop && write_pointer - read_pointer == (SLOT_BITS+1)'(B_QUEUE_DEPTH)));
     end
   end

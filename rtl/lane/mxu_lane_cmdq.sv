@@ -79,9 +79,20 @@ module mxu_lane_cmdq
     end
   end
 
+  // The check below is judged once reset has acted. The lane's reset comes
+  // from the top's synchronizer, so from a random start (the top's
+  // gate-level runs) the lane can run a few cycles on its start state
+  // before its reset arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits bound the commands in the lane to the head and the slots.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(enqueue && !dequeue && write_pointer - read_pointer == POINTER_BITS'(LANE_CMD_SLOTS)));
     end
   end

@@ -124,9 +124,20 @@ module mxu_lane_ldport
     end
   end
 
+  // The check below is judged once reset has acted. The lane's reset comes
+  // from the top's synchronizer, so from a random start (the top's
+  // gate-level runs) the lane can run a few cycles on its start state
+  // before its reset arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no line arrives while the port register holds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && port_keeps));
     end
   end
