@@ -63,6 +63,7 @@ export MXU_CTS_BALANCE = $(MXU_FLOW)/clock_balance.tcl
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/pre_global_route.tcl
 export POST_CTS_TCL = $(MXU_FLOW)/post_cts.tcl
+export PRE_DETAIL_ROUTE_TCL = $(MXU_FLOW)/pre_detail_route.tcl
 export MXU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

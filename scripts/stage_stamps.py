@@ -11,7 +11,7 @@ IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_
 
 # Settings of our own, by stage
 OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_"),
-                "eco": ("MXU_SDC", "MXU_ECO_")}
+                "route": ("MXU_DRT_",), "eco": ("MXU_SDC", "MXU_ECO_")}
 
 # Settings that the flow counts to the detailed route but that act after
 # it: the ECO before filler placement has a stage of its own, so that a

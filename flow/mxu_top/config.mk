@@ -52,3 +52,13 @@ export ADDITIONAL_GDS = $(MXU_LANE_RESULTS)/6_final.gds
 # FINAL REPORT
 # M8 and M9 have no resistance in the platform, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(MXU_FLOW)/mxu_top/layer_rc.tcl
+
+# DETAILED ROUTING
+# The top's router converged in 2 h 36 min at 12 threads (run top-route-3),
+# where 8 threads took 97 minutes for its first two passes against 69.
+export MXU_DRT_THREADS = 12
+
+# THRESHOLD ECO
+# The top's routed wires left many more endpoints short than the lane's
+# (run top-route-3), so the ECO may swap more cells.
+export MXU_ECO_MAX_SWAPS = 3000
