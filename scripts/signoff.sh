@@ -15,22 +15,35 @@ source scripts/steps.sh
 # still a miss here. Each run keeps its default folder under build/signoff,
 # where the top's levels check finds the lane's.
 signoff_level() {
-  signoff run "signoff/$1.toml" -j 8
+  signoff run "signoff/$1.toml" -j "$2"
   tail -n 1 "$logs/$1.log" | grep -q "^SIGNOFF PASS"
 }
 
-# BUILD
-# The top's route pulls in the lane's route and its views.
-step build make top-route NUM_CORES=8
+stop() {
+  echo "$passed passed, $failed failed"
+  exit 1
+}
+
+# BUILD AND SIGN-OFF COMMAND
+# The lane is built with its views first. Its sign-off then runs beside the
+# top's build (four jobs beside the flow's eight threads), and must end
+# before the top's, whose levels check reads the lane's whole run.
+step lane-build make lane-views NUM_CORES=8
 built=$?
 record $built
-[ "$built" -eq 0 ] || { echo "$passed passed, $failed failed"; exit 1; }
+[ "$built" -eq 0 ] || stop
 
-# SIGN-OFF COMMAND
-# The lane first: the top's levels check reads the lane's whole run.
-step mxu_lane signoff_level mxu_lane
+step mxu_lane signoff_level mxu_lane 4 &
+lane_signoff=$!
+
+step top-build make top-route NUM_CORES=8
+built=$?
+record $built
+wait $lane_signoff
 record $?
-step mxu_top signoff_level mxu_top
+[ "$built" -eq 0 ] || stop
+
+step mxu_top signoff_level mxu_top 8
 record $?
 
 # OWN CHECKS
