@@ -109,3 +109,23 @@ views, so those figures are estimates.
      - 0
      - 8,494 die, 34 cells swapped to SLVT
      - :doc:`lane-eco-1`
+   * - top-route-3
+     - 49f6980
+     - GDS, sign-off (stopped)
+     - -111.6 (aligner, flow's final report)
+     - -5,337
+     - -1.1 (scan paths)
+     - 0
+     - 0 after detailed routing
+     - 59,964 die
+     - :doc:`top-route-3`
+   * - top-route-3-eco
+     - e9031cb, up to 3,000 swaps
+     - GDS, sign-off (cut off)
+     - setup met at sign-off; -5.7 in the flow's final report
+     - -77.7 (flow)
+     - -1.1 (scan paths)
+     - 0
+     - sign-off's drc not reached
+     - 59,964 die, 117 cells swapped to SLVT
+     - :doc:`top-route-3`

@@ -12,16 +12,21 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run lane-route-2](runs/pictures/mxu_lane_routed.png)
 
+![Routed top with the four lanes, run top-route-3](runs/pictures/mxu_top_routed.png)
+
 ## Status
 
-This is the first routed pass. The lane partition is routed to GDS with scan,
-its clock tree and the clock balance, and the sign-off command passes on it
-except for the three small misses below. The top level, on the routed lane's
-views, is placed with its tree and globally routed with no overflow, and
-meets setup there; its detailed routing did not finish, so it has no GDS and
-no sign-off run yet. Nothing is signed off. Lane figures come from run
-lane-route-2 (commit 804a2b1), the top's from run top-route-2 (commit
-a9f4a21), recorded in `runs/clock-balance.rst` and `runs/top-route-2.rst`;
+This is the first routed pass. Both levels have been routed to GDS with
+scan, their clock trees and the clock balance, and each went through the
+threshold ECO stage. The lane's sign-off run is OPEN with two items: clock
+pin slew and the record. The top's sign-off runs did not finish before the
+machine was replaced, which lost both levels' databases; a clean rebuild
+with `make signoff` (record `runs/clean-1.rst`, commit 6709c2a) is to
+repeat them. Nothing is signed off.
+
+Lane figures come from run lane-eco-1 (commit e9031cb, `runs/lane-eco-1.rst`),
+the top's from runs top-route-3 and top-route-3-eco (commit 49f6980, the ECO
+with the flow of e9031cb and up to 3,000 swaps, `runs/top-route-3.rst`),
 the bench, coverage and mutants from `make ci`.
 
 | target | limit | measured | source |
@@ -32,33 +37,39 @@ the bench, coverage and mutants from `make ci`.
 | lane DRC, LVS, grid, equivalence, crossings, parasitics | clean | clean (antennas: N/A, the kit has no antenna rules) | sign-off, lane-eco-1 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | worst 313 ps; five clock pins at 64.3 ps | sign-off, lane-eco-1 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | registers and banks 305 to 355 ps from the port; port skew 25 ps | sta on the extracted lane and sign-off, lane-route-2 (unchanged in lane-eco-1) |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the balanced top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
-| setup slack at SS, top | 0 ps | +0.3 ps after global routing (estimated wires) | flow, top-route-2 |
-| top global route | no overflow | none | flow, top-route-2 |
-| top detailed route, GDS | clean | 8,221 violations after the second pass (32,523 after the first), then stopped | flow, top-route-2 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the routed top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
+| top setup at SS / hold at FF | 0 ps, every mode | setup met in every mode and corner; hold -1.1 ps on five scan paths | sign-off, top-route-3-eco |
+| top detailed route | no violation | 0 after eight passes (2 h 36 min at 12 threads) | flow, top-route-3 |
+| top slew | Liberty's 320 ps | 181 pins over at SS, worst 416.8 ps (scan enable of the store collector) | sign-off, top-route-3-eco |
+| top gate-level runs | 24 of 24 | 12 of 24 (third random start; the lane's assertions have changed since) | sign-off, top-route-3 |
+| top DRC, clocks, SDC | clean | not reached (runs cut off) | sign-off, top-route-3-eco |
+| top LVS, equivalence, crossings, parasitics, grid, antennas | clean | clean | sign-off, top-route-3 and top-route-3-eco |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
-| SLVT share, lane / top / all | at most 35% | 32.3% / 22.0% / 29.1% (lane-route-1, top-route-1) | `make check-slvt` |
+| SLVT share, lane / top / all | at most 35% | 33.2% / 21.9% / 29.5% | `make check-slvt`, top-route-3-eco |
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top of top-route-1 at its tree stage without wires | `make check-idle-power` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.29% (VDD and VSS); top not measured | sign-off, lane-eco-1 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.29% (lane-eco-1); top 4.56% VDD, 3.60% VSS at the planned bumps | sign-off, top-route-3 |
 
 Closed: the specification and review table, the Murphi models (`make model`),
 the RTL of both levels, the bench with its twelve runs, coverage and mutants in
-CI, scan insertion and stitching in the flow, the lane routed to GDS, the
-top's crossing entries (checked on the top at its tree stage), and the
-project's own checks (scan shift, four-state reset, flat timing, clock tree,
-SLVT share, utilisation, idle power), each seen to fail on a bad input.
+CI, scan insertion and stitching in the flow, both levels routed to GDS, the
+threshold ECO stage, and the project's own checks (scan shift, four-state
+reset, flat timing, clock tree, SLVT share, utilisation, idle power), each
+seen to fail on a bad input; the scan shift and four-state reset runs passed
+on the routed top of top-route-3.
 
-Open, each in `signoff/pending`: the top's detailed routing and GDS, and with
-them every sign-off check of the top that needs a routed database and the
-own checks on the routed top; the clock insertion through the hierarchy,
-which the balance raises to about 680 ps against 595 ps; the lane's three
-small misses, for which an ECO on the routed lane is not written yet; and the
-second revision. The RTL is frozen at commit 632355c; a later change needs a
-reason from a report, a review or a failing test. The design is about 38%
-over its planned size (see the plan's Sizes section). A stream whose A and B
-groups collide in one bank runs at 73 to 82% of peak (design review R19).
+Open, each in `signoff/pending`: the top's hold (-1.1 ps), slew (the scan
+enable of the store collector), static IR drop (4.56% against 2.0%) and the
+checks its runs did not reach; the own checks on the routed top that the
+restart cut off; the clock insertion through the hierarchy, which the
+balance raises to about 680 ps against 595 ps; the lane's clock tree, at
+305 to 355 ps against 250 ps, and its clock-pin slew; and the second
+revision. The RTL is frozen at commit 632355c; the one change since, to the
+lane's assertions, is listed with its reason in the plan. The design is
+about 38% over its planned size (see the plan's Sizes section). A stream
+whose A and B groups collide in one bank runs at 73 to 82% of peak (design
+review R19).
 
 ## Tools
 
