@@ -11,7 +11,12 @@
 #  2. swaps a cell back if its output then misses MXU_ECO_HOLD_MARGIN ps of
 #     hold at the fast corner and had it before;
 #  3. swaps to SLVT the driver of each pin over its slew limit at the slow
-#     corner.
+#     corner;
+#  4. for each endpoint under MXU_ECO_HOLD_MARGIN ps of hold slack at the
+#     fast corner, swaps the cells of its worst hold path, launching
+#     register included, one flavor slower (SLVT to LVT, LVT to RVT), one at
+#     a time, keeping a swap only where the cell's outputs keep
+#     MXU_ECO_SETUP_MARGIN ps of setup slack at the slow corner.
 # Every swap is written to the log as "eco: ...", with the figures before
 # and after.
 
@@ -66,6 +71,17 @@ proc eco_on_clock {inst} {
   return 0
 }
 
+proc eco_slower {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower] == 0 &&
+      [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] == 0} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $slower] eq "NULL"} {
+    return ""
+  }
+  return $slower
+}
+
 proc eco_db_inst {pin} {
   return [sta::sta_to_db_inst [$pin instance]]
 }
@@ -94,6 +110,52 @@ proc eco_path_cells {endpoint} {
     set last_arrival $arrival
   }
   return [lsort -real -decreasing -index 0 $cells]
+}
+
+# The cells of the worst hold path to a pin, launching register first.
+proc eco_hold_path_cells {endpoint} {
+  set ends [find_timing_paths -to $endpoint -path_delay min -scenes fast -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set cells {}
+  set last_inst ""
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port]} {
+      set inst [eco_db_inst $pin]
+      if {$inst eq $last_inst && [get_property $pin direction] eq "output"} {
+        lappend cells $inst
+      }
+      set last_inst $inst
+    } else {
+      set last_inst ""
+    }
+  }
+  return $cells
+}
+
+proc eco_hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+# The worst setup slack at a cell's outputs.
+proc eco_setup {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {min($worst, [eco_slack $pin])}]
+    }
+  }
+  return $worst
 }
 
 proc eco_slack {pin} {
@@ -229,5 +291,54 @@ foreach line [split $text \n] {
     [$driver getName] $master $faster $after]
 }
 puts "eco: $slew_swaps slew swaps"
+
+# HOLD MISSES
+# Slower flavors on the worst hold path of each endpoint short of the hold
+# margin, where the setup margin allows.
+set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack]
+set endpoints {}
+foreach end $ends {
+  lappend endpoints [get_property $end endpoint]
+}
+puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps of hold slack"
+set hold_swaps 0
+foreach endpoint $endpoints {
+  set before [eco_hold_slack $endpoint]
+  set slack $before
+  set tried {}
+  while {$slack < $eco_hold_margin && $hold_swaps < $eco_max_swaps} {
+    set done 0
+    foreach inst [eco_hold_path_cells $endpoint] {
+      if {[eco_on_clock $inst] || [$inst getName] in $tried} {
+        continue
+      }
+      lappend tried [$inst getName]
+      set master [[$inst getMaster] getName]
+      set slower [eco_slower $master]
+      if {$slower eq ""} {
+        continue
+      }
+      eco_swap $inst $slower
+      set setup [eco_setup $inst]
+      if {$setup < $eco_setup_margin} {
+        puts [format "eco: hold %s: %s to %s would leave %.1f ps of setup, kept %s" \
+          [get_full_name $endpoint] [$inst getName] $slower $setup $master]
+        eco_swap $inst $master
+        continue
+      }
+      incr hold_swaps
+      puts [format "eco: hold %s: %s from %s to %s" [get_full_name $endpoint] [$inst getName] $master $slower]
+      set done 1
+      break
+    }
+    if {!$done} {
+      break
+    }
+    set slack [eco_hold_slack $endpoint]
+  }
+  puts [format "eco: hold %s: %.1f to %.1f ps" [get_full_name $endpoint] $before $slack]
+}
+puts "eco: $hold_swaps hold swaps"
 
 puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" [eco_worst max] [eco_worst min]]
