@@ -33,10 +33,10 @@ the bench, coverage and mutants from `make ci`.
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| lane setup / hold after routing | 0 ps, SS / FF, both modes | +1.0 ps (a fwd feedthrough output), hold +9.2 ps | sign-off, lane-eco-1 |
-| lane DRC, LVS, grid, equivalence, crossings, parasitics | clean | clean (antennas: N/A, the kit has no antenna rules) | sign-off, lane-eco-1 |
-| lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | worst 313 ps; five clock pins at 64.3 ps | sign-off, lane-eco-1 |
-| lane clock tree | 250 ps insertion, 40 ps skew (plan) | registers and banks 305 to 355 ps from the port; port skew 25 ps | sta on the extracted lane and sign-off, lane-route-2 (unchanged in lane-eco-1) |
+| lane setup / hold after routing | 0 ps, SS / FF, both modes | setup +2.0 ps; hold -3.6 ps at FF on 2 input paths | sign-off, clean-1 |
+| lane DRC, LVS, grid, equivalence, crossings, parasitics, gate-level runs | clean | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-1 |
+| lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | data met; 8 clock pins over, worst 91.9 ps | sign-off, clean-1 |
+| lane clock tree | 250 ps insertion, 40 ps skew (plan) | mean latency 313.8 ps, skew 49.8 ps, port skew 29.8 ps | sign-off, clean-1 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the routed top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
 | top setup at SS / hold at FF | 0 ps, every mode | setup met in every mode and corner; hold -1.1 ps on five scan paths | sign-off, top-route-3-eco |
 | top detailed route | no violation | 0 after eight passes (2 h 36 min at 12 threads) | flow, top-route-3 |
@@ -49,7 +49,7 @@ the bench, coverage and mutants from `make ci`.
 | mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top of top-route-1 at its tree stage without wires | `make check-idle-power` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.29% (lane-eco-1); top 4.56% VDD, 3.60% VSS at the planned bumps | sign-off, top-route-3 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.30% (clean-1); top 4.56% VDD, 3.60% VSS at the planned bumps | sign-off, top-route-3 |
 
 Closed: the specification and review table, the Murphi models (`make model`),
 the RTL of both levels, the bench with its twelve runs, coverage and mutants in
