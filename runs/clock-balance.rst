@@ -169,3 +169,71 @@ SLVT clock gates, fewer gate-tree levels (the tree builder clusters at most
 four gate pins) and a root buffer at the port would each take 10 to 25 ps
 more. The plan's 250 ps needs most of them, and each means the lane's tree,
 routing and views are rebuilt, and then the top.
+
+Lane tree trial clk-1
+---------------------
+
+A trial outside the flow took the estimates above to a routed lane, on a
+clone of commit c123f80 with its own build folder at 4 threads. Its flow
+changes are kept in ``runs/trials/lane-clock-1.diff``; they are not in the
+flow.
+
+* Bank pins: each bank gets a BUFx16f leaf of its own beside its clock
+  pins, driven from the nearest net one level above the register leaves,
+  and both pins of a bank form one group. Clock gates no longer count as
+  registers. Only 89 registers sit on the lane's ungated tree, 26 to 157 um
+  from the banks, which is why the old attach step found only early leaves.
+* Balance: a balance buffer that takes its group past the target is taken
+  out again; 29 balance buffers against 140.
+* Clock gates swapped to ``ICGx1_ASAP7_75t_SL`` (same layout) before the
+  tree: groups 15 to 20 ps earlier; the lane's SLVT share 30.5%.
+* Tried at the tree stage on the same placement and not kept:
+  ``CTS_CLUSTER_DIAMETER`` 25, 35 and 100 (the same tree each time),
+  ``CTS_CLUSTER_SIZE`` 40, level balancing, gates moved beside their tree
+  roots and a BUFx24 bank leaf (all within 2 ps), macro clustering of 10
+  and 20 (287 and 322 ps, worse), a root buffer at the port (later).
+
+Arrivals at SS, late rise, from the ``clk`` port to the 3,223 register and
+8 bank clock pins, in OpenSTA with one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - trial clk-1
+   * - tree stage, placement parasitics
+     - 293.2 to 320.9 ps, skew 27.8
+     - 241.7 to 275.1 ps, skew 33.4
+   * - routed, extracted
+     - 304.6 to 355.1 ps, skew 50.5 (lane-route-2)
+     - 262.1 to 330.4 ps, skew 68.3, mean 284.2
+   * - bank pins, routed
+     - 310.1 to 355.1 ps
+     - 280.9 to 305.8 ps
+   * - clock buffers (tree, delay, balance, bank leaf)
+     - 452, 17, 140 (tree-stage trial)
+     - 452, 14, 29, 4
+   * - register clock pins over 60 ps at TT
+     - 5, worst 64.3 ps (lane-eco-1)
+     - 10, worst 108.0 ps
+   * - sign-off setup at SS / hold at FF
+     - +1.0 / +9.2 ps (lane-eco-1)
+     - +5.06 / -0.08 ps (2 endpoints)
+
+Insertion fell by 18 to 42 ps, but neither target is met, and skew and
+clock slew got worse. Both come from routing detours of a few clock nets
+in the load port: the net feeding its skid gates has a 34 um box and
+103 um of wire (73.5 ps at the gates' clock pins at TT); one skid leaf
+spans 77 um for 10 registers with 122 um of wire (the 323 to 330 ps sinks,
+108 ps of slew); bank 2's new leaf buffer lengthened its parent net from
+46 to 111 um. The port net itself routed to 101.8 um, so the port's driver
+takes 48 ps to the root at 92 ps of slew. Every gated path has three tree
+levels, the gate and three more. The routed trial also had 32 data pins
+over 320 ps at FF (a BUFx10 in the b queue driving 108 pins). Only slack,
+clocks and electrical of the sign-off command were run on it.
+
+The next step is the routing of those few clock nets (non-default rules
+and guides, or placing the load port's skid registers together), not the
+tree builder's settings. The scan shift and idle power checks load a model
+of ``ICGx1_ASAP7_75t_R`` only; an SLVT clock gate needs its model too.
