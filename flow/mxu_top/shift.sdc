@@ -28,14 +28,6 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The scan enable is timed against each domain's own clock below. Its
-# clk-side budget into the ring domain's flops, and its ring-side budget
-# into the clk domain's, are no crossing: without these, the 4 ns budget
-# met the 1,111 ps crossing bound on every scan-enable pin (-4.1 ns in run
-# top-route-3).
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-
 # RESETS
 # Both resets are asynchronous at the ports and go only to the first stage
 # of their synchronizers, so they are bounded like a crossing.
