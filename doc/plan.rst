@@ -413,6 +413,42 @@ bank's write bypass. Both are excluded for the base revision with their
 reasons in the sign-off configurations, and the load port's own bench drives
 the skid entries.
 
+Mutant survivors
+----------------
+
+The sign-off command's default draw of lane mutants left six survivors on
+the bench of the first routed pass. Three are now killed by directed cases,
+three cannot be shown by a legal stimulus:
+
+- Bank 3's old-destination match held true (two draws of one expression):
+  the bank then claims every old-destination read, and an operation's
+  first step loses a cycle where its reads share no bank. The data is
+  right; only the rate changes. ``test=conflict`` runs one stream of eight
+  accumulating operations with every register moved 0 to 3 banks on, and
+  requires the four to take the same number of cycles (177 each; the
+  mutant takes 181 when moved by one).
+- Bit 3 of bank 2's write address held at 0 in the old-destination
+  compare: a load writing a register one address bit away, on the edge
+  that the old destination is read, hits the bypass falsely and the
+  accumulator takes the load's data. ``test=reorder`` now writes lines one
+  address bit away from a chained read, 1 to 3 cycles after the read's
+  operand line, for all four bank pairs.
+- Bank 0's store compare and bank 2's old-destination compare held false:
+  either only removes the bypass for a read and a write of one element
+  group in one cycle, which the base revision never issues (the argument
+  of the bypass's coverage exclusion).
+- Reset no longer opens the clock gate of the b queue's slot 0: the slot
+  has no reset and holds only B data; after reset both pointers are 0 and
+  a pop needs a filled slot, so slot 0 is written before it is read.
+
+With the two cases the lane's draw catches 28 of 30 and 19 of 20 in
+control logic, and the lane's gate-level runs pass with them (24 of 24, on
+the netlists of run clean-1). Not run on the new cases: the top's mutants
+and the top's gate-level runs. A debug run showed a chained read reaching the
+banks two cycles after its operand line's write, where the load-path table
+above puts it one edge after; the 7-cycle bound is met (completion 15
+cycles after the line), and which side is off is not yet known.
+
 RTL freeze
 ----------
 

@@ -151,7 +151,49 @@ module mxu_tb_ordering;
     end
     for (int i = 0; i < 8; i++)
       void'(bench::mma(16, 1, 1, i % 4, 3, 1'b1, i));
+    bench::wait_idle();
+
+    // the same stream with every register moved 0 to 3 banks on
+    for (int v = 1; v < 31; v++)
+      if (v != 18 && v != 19)
+        void'(bench::load(v));
+    begin
+      longint first;
+      longint taken;
+      for (int shift = 0; shift < 4; shift++) begin
+        rotated_stream(shift, taken);
+        $display("rotated stream: registers %0d on, %0d cycles", shift, taken);
+        if (shift == 0)
+          first = taken;
+        else if (taken != first)
+          bench::fail($sformatf("stream with registers %0d on took %0d cycles, unmoved %0d", shift, taken, first));
+      end
+    end
     bench::store_all();
+  endtask
+
+  // ROTATED PLACEMENT
+  // Adding the same number to every register moves each element group that
+  // many banks on, so the reads of each command meet in a bank exactly as
+  // before and the stream loses the same cycles. Each operation uses acc,
+  // with its old destination beside the A read of the first step.
+  task automatic rotated_stream(input int shift, output longint taken);
+    longint start;
+    bench::wait_idle();
+    start = cycle;
+    for (int i = 0; i < 8; i++) begin
+      int vd;
+      int vs1;
+      int cslot;
+      vd = 20 + i;
+      vs1 = 1 + 2 * (i % 4);
+      cslot = i;
+      if ((2 * cslot + vd) % 4 == vs1 % 4 || (2 * cslot + vd + 1) % 4 == vs1 % 4)
+        cslot = (i + 1) % 8;
+      void'(bench::mma(vd + shift, vs1 + shift, 12 + 2 * (i % 2) + shift, i % 4, cslot, 1'b1, 15));
+    end
+    bench::wait_idle();
+    taken = mma_cmpl[mma_cmpl.size() - 1] - start;
   endtask
 
   // ERRORS

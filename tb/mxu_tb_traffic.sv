@@ -101,6 +101,42 @@ module mxu_tb_traffic;
     $display("chained: operand %0d, completion %0d cycles after the line", which, cmpl_cycle[id] - line_cycle[tag]);
   endtask
 
+  // WRITE BESIDE A CHAINED READ
+  // A load line of register w arrives gap cycles after the A line that a
+  // single-step operation on v waits for, behind gap - 1 lines of a third
+  // load. One of the gaps has the line written on the edge that the old
+  // destination is read. Register w differs from v in one bit, which puts
+  // the written entry one address bit away from the read entry, and the
+  // line is picked to share a bank with the read.
+  task automatic write_beside_read(input int v, input int flip, input int cslot, input int gap);
+    int       w;
+    int       wline;
+    int       read_bank;
+    bit [5:0] a_tag;
+    bit [5:0] w_tag;
+    w = v ^ (1 << flip);
+    read_bank = (2 * cslot + v) % 4;
+    wline = 2 * (cslot / 2);
+    if ((2 * wline + w) % 4 != read_bank)
+      wline++;
+    a_tag = bench::tail_after_queued();
+    bench::hold_next(9'd1);
+    void'(bench::load(30));
+    bench::hold_next(9'((1 << (gap - 1)) - 1));
+    void'(bench::load(27));
+    w_tag = 6'(bench::tail_after_queued() + 6'(wline));
+    bench::hold_next(9'(1 << wline));
+    void'(bench::load(w));
+    void'(bench::mma(v, 30, 31, 0, cslot, 1'b1, 0));
+    bench::wait_dispatched();
+    bench::wait_cycles(60);
+    bench::release_all();
+    bench::wait_idle();
+    if (line_cycle[w_tag] - line_cycle[a_tag] != gap)
+      $display("write beside read: v%0d line %0d came %0d cycles after the operand line, not %0d", w, wline,
+               line_cycle[w_tag] - line_cycle[a_tag], gap);
+  endtask
+
   // REORDERED RETURNS
   task automatic run_reorder();
     bit [5:0] stray;
@@ -163,6 +199,16 @@ module mxu_tb_traffic;
     chained_trial(0, 1, 2);
     chained_trial(1, 2, 5);
     chained_trial(2, 3, 7);
+
+    // writes one address bit away from an old destination read
+    void'(bench::load(8));
+    void'(bench::load(13));
+    void'(bench::load(31));
+    for (int flip = 0; flip < 5; flip++)
+      for (int gap = 1; gap < 4; gap++) begin
+        write_beside_read(8, flip, flip, gap);
+        write_beside_read(13, flip, flip, gap);
+      end
     bench::store_all();
   endtask
 
