@@ -52,7 +52,9 @@ Scan
 ``scan_en`` is held at 0 in functional mode. Chains 0 to 15 run through the
 lanes, chain ``4k + i`` through chain ``i`` of lane ``k``. Chains 16 to 26 run
 through the top's ``clk`` registers and chain 27 through the ring node. In
-shift mode both clocks run at 10 ns.
+shift mode both clocks run at 10 ns. ``scan_en`` may change only while both clocks are
+stopped: the shift mode is timed with it held at 1, and its edges into
+either domain are not timed, since it feeds the registers of both.
 
 Power
 -----

@@ -28,6 +28,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# SCAN ENABLE
+# Held high: this mode times the chains while they shift. The enable's
+# own edges, into either domain, are not timed here: the specification's
+# modes are functional and shift, and the enable settles while the clocks
+# are stopped between shift and capture.
+set_case_analysis 1 [get_ports scan_en]
+
 # RESETS
 # Both resets are asynchronous at the ports and go only to the first stage
 # of their synchronizers, so they are bounded like a crossing.
