@@ -14,7 +14,7 @@ SDC cuts the scan enable's paths across the clock domains, and the top's
 structure check allows the bits that the interface specification leaves
 unused.
 
-Started at 16:52 UTC; the results follow as its steps end.
+It started at 16:52 UTC and ended at 20:38 UTC.
 
 The lane
 --------
@@ -54,3 +54,102 @@ checks passed:
   bounds a leaf's size, not its extent.
 * Everything else passed: setup in every mode and corner, electrical,
   gatesim 24 of 24, equivalence, LVS, DRC, IR, power, coverage, mutants.
+
+The top
+-------
+
+The top's build took 1 h 58 min (7,096 s) at 8 threads, its detailed
+routing 1 h 6 min at 12 threads and 26.8 GB: 32,027, 7,646, 6,118, 378,
+31, 21, 9, 6, 6 and 0 violations, against 2 h 36 min in run top-route-3.
+Global routing ended with no overflow (28% of the resources used, M3 the
+fullest at 38.5%; ``runs/excerpts/mxu_top_clean1_congestion.txt``), but
+its repair left setup at -53.4 ps and added 2,711 hold buffers, where run
+top-route-2 had met setup at this stage. The threshold ECO read::
+
+   eco: before, worst setup -82.2 ps, worst hold -10.9 ps
+   eco: 643 endpoints under 5 ps of setup slack
+   eco: 1173 setup swaps kept of 1173
+   eco: 5 slew swaps
+
+Its closing figure of worst setup (-163.3 ps) is the in-session reading
+that the lane trial showed to be unreliable; the flow's final report on
+the written database read -58.6 ps, TNS -384.7 ps.
+
+Sign-off (``runs/excerpts/mxu_top_clean1_signoff.txt``) read SIGNOFF FAIL.
+Most failed checks failed only on rows that the commit's pending list still
+held for checks that now pass (gatesim, equiv, rtl, structure, placement,
+macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc);
+those rows are gone. The gate-level runs pass, 24 of 24, with the lane's
+assertions waiting for its reset. The misses:
+
+* slack: setup -47.9 ps at SS (``ld_valid`` to the enable of
+  ``u_load_path/u_port_gate``, 12 endpoints; worst path in
+  ``runs/excerpts/mxu_top_clean1_worst_setup.txt``). The enable's NAND2x2
+  drives 22 fF at 146 ps of slew, which raises the gate's setup time to
+  86.5 ps, and the gate's clock pin arrives 245 ps before the mean register
+  arrival that the input budget counts from. Output setup -29.1 ps on 105
+  of 604 outputs (``st_data``), hold -11.8 ps at FF on four inputs of the
+  store collector.
+* constrained and exceptions: the scan enable's cross-domain false paths of
+  commit 6709c2a match no path and leave the clock gates' test-enable paths
+  unbounded. The shift SDC now holds ``scan_en`` at 1; on this database,
+  ``--only slack,constrained,exceptions,sdc`` then passed constrained and
+  exceptions and met setup in the shift mode, where the enable's 4 ns
+  budget had read -4.07 ns against the crossing bound on 8,611 endpoints.
+* electrical: 161 pins over 320 ps at SS, worst 433.6 ps at the inputs of
+  the aligner's ``dist_clk`` leaf buffers: one BUFx12 drives 14 of them
+  over 234 um of wire. Then scan-enable pins of the store collector, up to
+  386 ps behind one BUFx5.
+* clocks: port skew 60.6 ps at SS against 55.6 ps on 11 of 4,809 port
+  registers.
+* ir: 4.55% on VDD and 3.59% on VSS at the planned bumps (record
+  :doc:`top-ir-1`).
+* levels: the lane's run fails; record: no row in ``runs/signoff.csv``.
+
+Power at the workload 185.4 mW; 565,800 um of wire; cell area 7,571.6 um2
+on a 59,963 um2 die.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran them after the sign-off command, on these databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass: the lane's 4 chains of 805 and 806 registers, the top's 28 of 68 to 806, 109 s
+   * - four-state reset
+     - pass: 53 control output bits known after the minimum resets
+   * - flat timing
+     - fail: setup -52.1 ps at SS (functional), hold -24.5 ps at FF and -7.1 ps at SS in both modes
+   * - clock tree
+     - fail: insertion 778.4 ps (at ``u_load_path/u_aligner/dist_data[76]``) and skew 179.2 ps, against 595 and 100 ps
+   * - clock-pin slew
+     - pass: no SDC sets a clock-path slew limit
+   * - SLVT share
+     - pass: 28.4% in all, 30.8% lane, 23.6% top
+   * - utilisation
+     - pass: lane 50.8%, top 33.9%
+   * - idle power
+     - fail: 18.0% (11.755 of 65.364 mW in standard cells; the clock draws 8.686 mW idle)
+
+``make signoff`` ended with 7 steps passed and 5 failed: both sign-off
+runs, flat timing, the clock tree and idle power.
+
+Pictures: ``runs/pictures/mxu_lane_clean1.png`` and
+``runs/pictures/mxu_top_clean1.png``.
+
+What the run decides
+--------------------
+
+* The top's misses now start in its clock tree: the aligner's ``dist_clk``
+  branch (433 ps of slew, the latest sink at 778 ps), the clock gates
+  clocked far ahead of their registers, and the idle clock power of the
+  balance's delay chains. The lane's tree, 262 to 330 ps at best in trial
+  clk-1, leaves the top no room for the 595 ps through the hierarchy.
+* The top's grid needs the denser M8, M9 and M7 of trial ir-1.
+* The same sources gave a different lane and a different top from runs
+  lane-eco-1 and top-route-3; figures of those runs do not carry over.

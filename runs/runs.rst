@@ -129,3 +129,23 @@ views, so those figures are estimates.
      - sign-off's drc not reached
      - 59,964 die, 117 cells swapped to SLVT
      - :doc:`top-route-3`
+   * - lane clean-1
+     - 6709c2a
+     - GDS, sign-off
+     - +2.0
+     - 0
+     - -3.6 (2 input paths)
+     - 0
+     - 0
+     - 8,494 die, 58% utilisation
+     - :doc:`clean-1`
+   * - top clean-1
+     - 6709c2a
+     - GDS, sign-off, own checks
+     - -47.9 (clock gate enable)
+     - -384.7 (flow)
+     - -11.8 (4 inputs)
+     - 0
+     - 0
+     - 59,963 die
+     - :doc:`clean-1`
