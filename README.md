@@ -10,66 +10,66 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Routed lane partition, run lane-route-2](runs/pictures/mxu_lane_routed.png)
+![Routed lane partition, run clean-1](runs/pictures/mxu_lane_clean1.png)
 
-![Routed top with the four lanes, run top-route-3](runs/pictures/mxu_top_routed.png)
+![Routed top with the four lanes, run clean-1](runs/pictures/mxu_top_clean1.png)
 
 ## Status
 
-This is the first routed pass. Both levels have been routed to GDS with
-scan, their clock trees and the clock balance, and each went through the
-threshold ECO stage. The lane's sign-off run is OPEN with two items: clock
-pin slew and the record. The top's sign-off runs did not finish before the
-machine was replaced, which lost both levels' databases; a clean rebuild
-with `make signoff` (record `runs/clean-1.rst`, commit 6709c2a) is to
-repeat them. Nothing is signed off.
-
-Lane figures come from run lane-eco-1 (commit e9031cb, `runs/lane-eco-1.rst`),
-the top's from runs top-route-3 and top-route-3-eco (commit 49f6980, the ECO
-with the flow of e9031cb and up to 3,000 swaps, `runs/top-route-3.rst`),
-the bench, coverage and mutants from `make ci`.
+This is the first routed pass. `make signoff` from a clean checkout builds
+both levels to GDS with scan, their clock trees, the clock balance and the
+threshold ECO stage, and runs the sign-off command and the project's own
+checks on them: run clean-1 (commit 6709c2a, 3 h 46 min, record
+`runs/clean-1.rst`). Nothing is signed off. The lane's run fails on 3.6 ps
+of hold and is open on clock-pin slew; the top's misses start in its clock
+tree and its power grid. Later commits change the top's shift SDC (checked
+on the clean-1 databases), the bench (three more mutants caught) and the
+ECO stage (a hold step, tried on the lane only); the flow's figures below
+are clean-1's, the bench's and mutants' from `make ci` at the latest
+commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| lane setup / hold after routing | 0 ps, SS / FF, both modes | setup +2.0 ps; hold -3.6 ps at FF on 2 input paths | sign-off, clean-1 |
-| lane DRC, LVS, grid, equivalence, crossings, parasitics, gate-level runs | clean | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-1 |
+| lane setup / hold | 0 ps, SS / FF, both modes | setup +2.0 ps; hold -3.6 ps at FF on 2 input paths | sign-off, clean-1 |
+| lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean; IR 0.30% (antennas: N/A, the kit has no antenna rules) | sign-off, clean-1 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | data met; 8 clock pins over, worst 91.9 ps | sign-off, clean-1 |
-| lane clock tree | 250 ps insertion, 40 ps skew (plan) | mean latency 313.8 ps, skew 49.8 ps, port skew 29.8 ps | sign-off, clean-1 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | not measured on the routed top; its groups end 656 to 678 ps at placement | flow, top-route-2 |
-| top setup at SS / hold at FF | 0 ps, every mode | setup met in every mode and corner; hold -1.1 ps on five scan paths | sign-off, top-route-3-eco |
-| top detailed route | no violation | 0 after eight passes (2 h 36 min at 12 threads) | flow, top-route-3 |
-| top slew | Liberty's 320 ps | 181 pins over at SS, worst 416.8 ps (scan enable of the store collector) | sign-off, top-route-3-eco |
-| top gate-level runs | 24 of 24 | 12 of 24 (third random start; the lane's assertions have changed since) | sign-off, top-route-3 |
-| top DRC, clocks, SDC | clean | not reached (runs cut off) | sign-off, top-route-3-eco |
-| top LVS, equivalence, crossings, parasitics, grid, antennas | clean | clean | sign-off, top-route-3 and top-route-3-eco |
-| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,202 / 43,055 / 143,863 synthesized | sign-off, synthesis |
-| SLVT share, lane / top / all | at most 35% | 33.2% / 21.9% / 29.5% | `make check-slvt`, top-route-3-eco |
-| mutants caught, lane / top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 / 26 of 30, 19 of 20 | `make ci` |
+| lane clock tree | 250 ps insertion, 40 ps skew (plan) | mean latency 313.8 ps, skew 49.8 ps | sign-off, clean-1 |
+| top setup / hold | 0 ps, SS / FF, both modes | setup -47.9 ps (a clock gate enable), outputs -29.1 ps, hold -11.8 ps; shift met with the current shift SDC | sign-off, clean-1 |
+| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, clean-1 |
+| top slew | Liberty's 320 ps | 161 pins over at SS, worst 433.6 ps (a clock net of the aligner) | sign-off, clean-1 |
+| top port skew | 55.6 ps | 60.6 ps on 11 of 4,809 port registers | sign-off, clean-1 |
+| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 4.55% VDD, 3.59% VSS at the planned bumps; 1.82% / 1.71% modelled with a denser grid, not built | sign-off, clean-1; trial ir-1 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 179.2 ps, 778.4 ps | `make check-clock-tree`, clean-1 |
+| flat timing through the hierarchy | 0 ps | setup -52.1 ps at SS, hold -24.5 ps at FF | `make check-flat-timing`, clean-1 |
+| idle-to-full standard-cell power | at most 15% | 18.0% | `make check-idle-power`, clean-1 |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-1 |
+| SLVT share, lane / top / all | at most 35% | 30.8% / 23.6% / 28.4% | `make check-slvt`, clean-1 |
+| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
+| mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
-| idle-to-full standard-cell power | at most 15% | 13.8%, estimate: the top of top-route-1 at its tree stage without wires | `make check-idle-power` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.30% (clean-1); top 4.56% VDD, 3.60% VSS at the planned bumps | sign-off, top-route-3 |
+| power at the workload, top | none | 185.4 mW with four lanes of 39.4 mW | sign-off, clean-1 |
 
 Closed: the specification and review table, the Murphi models (`make model`),
 the RTL of both levels, the bench with its twelve runs, coverage and mutants in
-CI, scan insertion and stitching in the flow, both levels routed to GDS, the
-threshold ECO stage, and the project's own checks (scan shift, four-state
+CI, scan insertion and stitching in the flow, both levels routed to GDS by
+`make signoff` from a clean checkout, the threshold ECO stage, the gate-level
+runs of both levels, and the project's own checks (scan shift, four-state
 reset, flat timing, clock tree, SLVT share, utilisation, idle power), each
-seen to fail on a bad input; the scan shift and four-state reset runs passed
-on the routed top of top-route-3.
+seen to fail on a bad input.
 
-Open, each in `signoff/pending`: the top's hold (-1.1 ps), slew (the scan
-enable of the store collector), static IR drop (4.56% against 2.0%) and the
-checks its runs did not reach; the own checks on the routed top that the
-restart cut off; the clock insertion through the hierarchy, which the
-balance raises to about 680 ps against 595 ps; the lane's clock tree, at
-305 to 355 ps against 250 ps, and its clock-pin slew; and the second
-revision. The RTL is frozen at commit 632355c; the one change since, to the
-lane's assertions, is listed with its reason in the plan. The design is
-about 38% over its planned size (see the plan's Sizes section). A stream
-whose A and B groups collide in one bank runs at 73 to 82% of peak (design
-review R19).
+Open, each in `signoff/pending`: the lane's hold and clock-pin slew; the
+top's setup at a clock gate's enable and at the store outputs, its hold,
+its slew, port skew and IR drop; the clock insertion and skew through the
+hierarchy and the idle power, which come from the trees (the lane's tree
+trial, `runs/clock-balance.rst`, brings the lane to 262 to 330 ps but
+worsens its skew); the run records in `runs/signoff.csv`; and the second
+revision. The RTL is frozen at commit 632355c; the one change since, to
+the lane's assertions, is listed with its reason in the plan. The design
+is about 38% over its planned size (see the plan's Sizes section). A
+stream whose A and B groups collide in one bank runs at 73 to 82% of peak
+(design review R19).
 
 ## Tools
 
