@@ -86,9 +86,10 @@ proc eco_db_inst {pin} {
   return [sta::sta_to_db_inst [$pin instance]]
 }
 
-# The cells of the worst path to a pin, slowest first, with their delays.
-proc eco_path_cells {endpoint} {
-  set ends [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1]
+# The cells of the worst path of a kind (max at the slow corner, min at the
+# fast one) to a pin, in path order, each with its delay in the path.
+proc eco_cells_on_path {endpoint path_delay scene} {
+  set ends [find_timing_paths -to $endpoint -path_delay $path_delay -scenes $scene -group_path_count 1]
   if {[llength $ends] == 0} {
     return {}
   }
@@ -109,28 +110,19 @@ proc eco_path_cells {endpoint} {
     }
     set last_arrival $arrival
   }
-  return [lsort -real -decreasing -index 0 $cells]
+  return $cells
+}
+
+# The cells of the worst setup path to a pin, slowest first.
+proc eco_path_cells {endpoint} {
+  return [lsort -real -decreasing -index 0 [eco_cells_on_path $endpoint max slow]]
 }
 
 # The cells of the worst hold path to a pin, launching register first.
 proc eco_hold_path_cells {endpoint} {
-  set ends [find_timing_paths -to $endpoint -path_delay min -scenes fast -group_path_count 1]
-  if {[llength $ends] == 0} {
-    return {}
-  }
   set cells {}
-  set last_inst ""
-  foreach point [get_property [lindex $ends 0] points] {
-    set pin [get_property $point pin]
-    if {![$pin is_top_level_port]} {
-      set inst [eco_db_inst $pin]
-      if {$inst eq $last_inst && [get_property $pin direction] eq "output"} {
-        lappend cells $inst
-      }
-      set last_inst $inst
-    } else {
-      set last_inst ""
-    }
+  foreach cell [eco_cells_on_path $endpoint min fast] {
+    lappend cells [lindex $cell 1]
   }
   return $cells
 }
