@@ -127,16 +127,25 @@ proc eco_hold_path_cells {endpoint} {
   return $cells
 }
 
-proc eco_hold_slack {pin} {
-  set slack [get_property $pin slack_min]
+# A pin's setup (max) or hold (min) slack; none counts as 1e9.
+proc eco_pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
   if {$slack eq "" || $slack eq "INF"} {
     return 1e9
   }
   return $slack
 }
 
-# The worst setup slack at a cell's outputs.
-proc eco_setup {inst} {
+proc eco_slack {pin} {
+  return [eco_pin_slack $pin max]
+}
+
+proc eco_hold_slack {pin} {
+  return [eco_pin_slack $pin min]
+}
+
+# The worst setup or hold slack at a cell's outputs.
+proc eco_output_slack {inst kind} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -144,36 +153,18 @@ proc eco_setup {inst} {
     }
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin ne ""} {
-      set worst [expr {min($worst, [eco_slack $pin])}]
+      set worst [expr {min($worst, [eco_pin_slack $pin $kind])}]
     }
   }
   return $worst
 }
 
-proc eco_slack {pin} {
-  set slack [get_property $pin slack_max]
-  if {$slack eq "" || $slack eq "INF"} {
-    return 1e9
-  }
-  return $slack
+proc eco_setup {inst} {
+  return [eco_output_slack $inst max]
 }
 
 proc eco_hold {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF"} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
+  return [eco_output_slack $inst min]
 }
 
 proc eco_swap {inst master} {
