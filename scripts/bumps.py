@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 
 # M9 STRAPS
-# flow/mxu_top/pdn.tcl: width 1.6 um, spacing 1.6 um, pitch 25.2 um, offset
-# 6.3 um, VSS first, 14 pairs across the die. Centres of the first pair, as
-# pdngen draws them.
+# flow/mxu_top/pdn.tcl: width 1.6 um, spacing 1.6 um, pitch 8.4 um, offset
+# 6.3 um, VSS first. Bumps land on every third pair, 25.2 um apart, 14 such
+# pairs across the die. Centres of the first pair, as pdngen draws them.
 VSS_X = 6.84
 VDD_X = 10.04
 STRAP_PITCH = 25.2
