@@ -32,7 +32,7 @@ commit.
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
-| lane setup / hold | 0 ps, SS / FF, both modes | setup +2.0 ps; hold -3.6 ps at FF on 2 input paths | sign-off, clean-1 |
+| lane setup / hold | 0 ps, SS / FF, both modes | setup +2.0 ps; hold -1.2 ps at FF on 1 input path | sign-off, clean-2 |
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean; IR 0.30% (antennas: N/A, the kit has no antenna rules) | sign-off, clean-1 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | data met; 8 clock pins over, worst 91.9 ps | sign-off, clean-1 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | mean latency 313.8 ps, skew 49.8 ps | sign-off, clean-1 |
