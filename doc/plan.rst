@@ -206,11 +206,20 @@ edge          action
 1             tag decode and bypass select; the line goes to the align
               register or is written into the return buffer
 2             aligner output in the distribution register
-3             line in the lane port registers; the scoreboard marks it;
-              a chained matrix command leaves the sequencer
-4             bank write; the command in the lane command register
-5             chained read, from the bank
+3             line in the lane port registers; the scoreboard clears its
+              mask bit and pending flag
+4             bank write; the chained matrix command in the sequencer's
+              command register, on the down bundle
+5             the command in the lane's head register
+6             chained read, from the bank
+7             the A group in the MAC operand register
 ============  ===========================================================
+
+The edges were measured in a simulation of the bench's chained trials
+(``test=reorder``, Verilator, three seeds, lane 0 probed): the read comes at
+edge 6 in each, six cycles after the line is taken at the port, within the
+specification's seven. An earlier version of this table left out the
+sequencer's command register and put the read at edge 5.
 
 A line goes straight on when the distribution stage can take it, its load may
 write, and either the load is aligned or the line is the next one of the
@@ -444,10 +453,7 @@ three cannot be shown by a legal stimulus:
 With the two cases the lane's draw catches 28 of 30 and 19 of 20 in
 control logic, and the lane's gate-level runs pass with them (24 of 24, on
 the netlists of run clean-1). Not run on the new cases: the top's mutants
-and the top's gate-level runs. A debug run showed a chained read reaching the
-banks two cycles after its operand line's write, where the load-path table
-above puts it one edge after; the 7-cycle bound is met (completion 15
-cycles after the line), and which side is off is not yet known.
+and the top's gate-level runs.
 
 RTL freeze
 ----------

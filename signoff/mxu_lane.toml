@@ -97,4 +97,4 @@ reason = "In the base revision the write arbiter grants every load line in the c
 [[coverage.exclude]]
 module = "mxu_lane_bank"
 text = ["assign read_data = bypass_valid ?"]
-reason = "No legal stimulus reads an element group on the edge it is written in the base revision. A load line is written on the edge after it reaches the lane port register, and the sequencer releases a read of that line only once the distribution register has presented it, so the read reaches the bank one edge after the write (chained load timing, edges 4 and 5). Every other read and write of one element group is kept apart by the ordering rules, since a load waits until older reads of its register are done and a read waits until an older result is written. The bypass serves the second revision, where a line held in the skid is written in the cycle that a waiting read is released."
+reason = "No legal stimulus reads an element group on the edge it is written in the base revision. A load line is written on the edge after it reaches the lane port register, and the sequencer releases a read of that line only once the distribution register has presented it, so the read reaches the bank two edges after the write (load path table, edges 4 and 6). Every other read and write of one element group is kept apart by the ordering rules, since a load waits until older reads of its register are done and a read waits until an older result is written. The bypass serves the second revision, where a line held in the skid is written in the cycle that a waiting read is released."
