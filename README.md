@@ -20,13 +20,13 @@ This is the first routed pass. `make signoff` from a clean checkout builds
 both levels to GDS with scan, their clock trees, the clock balance and the
 threshold ECO stage, and runs the sign-off command and the project's own
 checks on them: run clean-1 (commit 6709c2a, 3 h 46 min, record
-`runs/clean-1.rst`). Nothing is signed off. The lane's run fails on 3.6 ps
-of hold and is open on clock-pin slew; the top's misses start in its clock
-tree and its power grid. Later commits change the top's shift SDC (checked
-on the clean-1 databases), the bench (three more mutants caught) and the
-ECO stage (a hold step, tried on the lane only); the flow's figures below
-are clean-1's, the bench's and mutants' from `make ci` at the latest
-commit.
+`runs/clean-1.rst`). Nothing is signed off. Run clean-2 (commit 7e67a88,
+`runs/clean-2.rst`) restarted that build where the ECO stage's hold step
+and the top's denser power grid changed it: its lane's sign-off is OPEN
+on 1.2 ps of hold and on clock-pin slew. The top's misses start in its
+clock tree and, in clean-1, its power grid. The shift SDC was checked on
+the clean-1 databases and the bench's new cases on the lane's. Each figure
+below names its run; the bench's and mutants' come from the latest commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
