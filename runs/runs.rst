@@ -149,3 +149,23 @@ views, so those figures are estimates.
      - 0
      - 59,963 die
      - :doc:`clean-1`
+   * - lane clean-2
+     - 7e67a88
+     - GDS, sign-off
+     - +2.0
+     - 0
+     - -1.2 (1 input path)
+     - 0
+     - 0
+     - 8,494 die, 2 hold swaps
+     - :doc:`clean-2`
+   * - top clean-2
+     - 7e67a88
+     - GDS, sign-off, own checks
+     - -8.8 (clock gate enable)
+     - -76.0 (flow)
+     - met
+     - 0
+     - 0
+     - 59,963 die, denser M7 to M9 grid
+     - :doc:`clean-2`
