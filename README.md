@@ -12,7 +12,7 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run clean-1](runs/pictures/mxu_lane_clean1.png)
 
-![Routed top with the four lanes, run clean-1](runs/pictures/mxu_top_clean1.png)
+![Routed top with the four lanes, run clean-2](runs/pictures/mxu_top_clean2.png)
 
 ## Status
 
@@ -23,8 +23,9 @@ checks on them: run clean-1 (commit 6709c2a, 3 h 46 min, record
 `runs/clean-1.rst`). Nothing is signed off. Run clean-2 (commit 7e67a88,
 `runs/clean-2.rst`) restarted that build where the ECO stage's hold step
 and the top's denser power grid changed it: its lane's sign-off is OPEN
-on 1.2 ps of hold and on clock-pin slew. The top's misses start in its
-clock tree and, in clean-1, its power grid. The shift SDC was checked on
+on 1.2 ps of hold and on clock-pin slew, and its top passes 23 checks, IR among
+them, and is open on 8.8 ps of setup at a clock gate's enable and two
+slew pins. What remains starts in the clock trees. The shift SDC was checked on
 the clean-1 databases and the bench's new cases on the lane's. Each figure
 below names its run; the bench's and mutants' come from the latest commit.
 
@@ -36,16 +37,16 @@ below names its run; the bench's and mutants' come from the latest commit.
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean; IR 0.30% (antennas: N/A, the kit has no antenna rules) | sign-off, clean-1 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | data met; 8 clock pins over, worst 91.9 ps | sign-off, clean-1 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan) | mean latency 313.8 ps, skew 49.8 ps | sign-off, clean-1 |
-| top setup / hold | 0 ps, SS / FF, both modes | setup -47.9 ps (a clock gate enable), outputs -29.1 ps, hold -11.8 ps; shift met with the current shift SDC | sign-off, clean-1 |
-| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, clean-1 |
-| top slew | Liberty's 320 ps | 161 pins over at SS, worst 433.6 ps (a clock net of the aligner) | sign-off, clean-1 |
-| top port skew | 55.6 ps | 60.6 ps on 11 of 4,809 port registers | sign-off, clean-1 |
-| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 4.55% VDD, 3.59% VSS at the planned bumps; 1.82% / 1.71% modelled with a denser grid, not built | sign-off, clean-1; trial ir-1 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 179.2 ps, 778.4 ps | `make check-clock-tree`, clean-1 |
-| flat timing through the hierarchy | 0 ps | setup -52.1 ps at SS, hold -24.5 ps at FF | `make check-flat-timing`, clean-1 |
+| top setup / hold | 0 ps, SS / FF, both modes | setup -8.8 ps on 2 endpoints (a clock gate enable); hold and outputs met; shift met | sign-off, clean-2 |
+| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, clean-2 |
+| top slew | Liberty's 320 ps | 2 pins at 326.9 ps at SS | sign-off, clean-2 |
+| top port skew | 55.6 ps | met | sign-off, clean-2 |
+| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.72% VDD, 1.65% VSS at the planned bumps (4.55% / 3.59% with the grid of clean-1) | sign-off, clean-2 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 112.6 ps, 713.3 ps | `make check-clock-tree`, clean-2 |
+| flat timing through the hierarchy | 0 ps | setup -13.5 ps at SS, hold -13.0 ps at FF (functional mode; shift met) | `make check-flat-timing`, clean-2 |
 | idle-to-full standard-cell power | at most 15% | 18.0% | `make check-idle-power`, clean-1 |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-1 |
-| SLVT share, lane / top / all | at most 35% | 30.8% / 23.6% / 28.4% | `make check-slvt`, clean-1 |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-2 |
+| SLVT share, lane / top / all | at most 35% | 30.8% / 21.8% / 27.9% | `make check-slvt`, clean-2 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
 | mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
@@ -59,10 +60,10 @@ runs of both levels, and the project's own checks (scan shift, four-state
 reset, flat timing, clock tree, SLVT share, utilisation, idle power), each
 seen to fail on a bad input.
 
-Open, each in `signoff/pending`: the lane's hold and clock-pin slew; the
-top's setup at a clock gate's enable and at the store outputs, its hold,
-its slew, port skew and IR drop; the clock insertion and skew through the
-hierarchy and the idle power, which come from the trees (the lane's tree
+Open, each in `signoff/pending`: the lane's hold (1.2 ps) and clock-pin
+slew; the top's setup at a clock gate's enable and two slew pins; the
+flat timing, the clock insertion and skew through the hierarchy and the
+idle power, which come from the trees (the lane's tree
 trial, `runs/clock-balance.rst`, brings the lane to 262 to 330 ps but
 worsens its skew); the run records in `runs/signoff.csv`; and the second
 revision. The RTL is frozen at commit 632355c; the one change since, to
