@@ -62,3 +62,42 @@ change closes the top's IR check. The same lane and the same sources
 otherwise gave a top that differs from clean-1's in every stage after
 synthesis, so how much of the timing gain comes from the lane's hold
 swaps (its new views) and how much from the grid's routing is not known.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean-2
+     - clean-1
+   * - scan shift
+     - pass
+     - pass
+   * - four-state reset
+     - pass
+     - pass
+   * - flat timing
+     - fail: setup -13.5 ps and hold -9.8 ps at SS, hold -13.0 ps at FF, functional mode; shift met
+     - setup -52.1 ps, hold -24.5 ps
+   * - clock tree
+     - fail: insertion 713.3 ps, skew 112.6 ps (limits 595, 100)
+     - 778.4 ps, 179.2 ps
+   * - clock-pin slew
+     - pass (no limit set)
+     - pass
+   * - SLVT share
+     - pass: 27.9% in all, 30.8% lane, 21.8% top
+     - 28.4%
+   * - utilisation
+     - pass: lane 50.8%, top 33.5%
+     - 50.8%, 33.9%
+   * - idle power
+     - fail: 17.7% (11.445 of 64.500 mW)
+     - 18.0%
+
+``make signoff`` ended with 7 steps passed and 5 failed: both sign-off
+runs (the lane OPEN, the top failing only on its two stale pending rows),
+flat timing, the clock tree and idle power. Picture:
+``runs/pictures/mxu_top_clean2.png``.
