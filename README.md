@@ -44,7 +44,7 @@ below names its run; the bench's and mutants' come from the latest commit.
 | static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.72% VDD, 1.65% VSS at the planned bumps (4.55% / 3.59% with the grid of clean-1) | sign-off, clean-2 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 112.6 ps, 713.3 ps | `make check-clock-tree`, clean-2 |
 | flat timing through the hierarchy | 0 ps | setup -13.5 ps at SS, hold -13.0 ps at FF (functional mode; shift met) | `make check-flat-timing`, clean-2 |
-| idle-to-full standard-cell power | at most 15% | 18.0% | `make check-idle-power`, clean-1 |
+| idle-to-full standard-cell power | at most 15% | 17.7% | `make check-idle-power`, clean-2 |
 | scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-2 |
 | SLVT share, lane / top / all | at most 35% | 30.8% / 21.8% / 27.9% | `make check-slvt`, clean-2 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
