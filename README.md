@@ -25,9 +25,10 @@ checks on them: run clean-1 (commit 6709c2a, 3 h 46 min, record
 and the top's denser power grid changed it: its lane's sign-off is OPEN
 on 1.2 ps of hold and on clock-pin slew, and its top passes 23 checks, IR among
 them, and is open on 8.8 ps of setup at a clock gate's enable and two
-slew pins. What remains starts in the clock trees. The shift SDC was checked on
-the clean-1 databases and the bench's new cases on the lane's. Each figure
-below names its run; the bench's and mutants' come from the latest commit.
+slew pins. What remains starts in the clock trees. Commits after 7e67a88 change
+only documents, coverage exclusion reasons and the ECO script's form (its
+log on the lane is unchanged). Each figure below names its run; the
+bench's and mutants' come from the latest commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
