@@ -259,6 +259,111 @@ foreach line [split $text \n] {
 }
 puts "eco: $slew_swaps slew swaps"
 
+# NEW CELLS
+# Buffers that split an overloaded net and hold delay cells join the placed
+# level at the end of the stage, among locked cells, and only the nets that
+# they touch are routed again. The global route follows each edit.
+set ::eco_new_cells {}
+set ::eco_touched {}
+proc eco_start_edits {} {
+  if {![info exists ::eco_editing]} {
+    global_route -start_incremental
+    set ::eco_editing 1
+  }
+}
+
+# SPLIT LOADS
+# A swap cannot help a driver that is SLVT already. In run clean-4 one BUFx5
+# drove the scan enable of 86 registers of the load port over 33 um, at
+# 572 ps of slew against the 320 ps limit. A net still over its slew or
+# capacitance limit at the slow corner gets its loads split among buffers:
+# the loads are taken in order along the longer side of their box, in
+# groups of at most MXU_ECO_SPLIT_LOADS, each group behind one buffer at
+# its centre.
+proc eco_split_net {net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set size $::env(MXU_ECO_SPLIT_LOADS)
+  set groups [expr {int(ceil(double([llength $loads]) / $size))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  lappend ::eco_touched $net
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name eco_split_[expr {[llength $::eco_new_cells] + 1}]
+    insert_buffer -buffer_cell $::env(MXU_ECO_SPLIT_CELL) -load_pins $pins -buffer_name $name -net_name $name \
+      -location [list [expr {double($sum_x) / [llength $group] / $units}] [expr {double($sum_y) / [llength $group] / $units}]]
+    set iterm [lindex $group 0 0]
+    set buffer [eco_driver [$iterm getNet]]
+    lappend ::eco_new_cells $buffer
+    lappend ::eco_touched [$iterm getNet]
+  }
+  return $groups
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+if {[info exists ::env(MXU_ECO_SPLIT_CELL)]} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set split {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: split $name: a port, left"
+      continue
+    }
+    set net [[[eco_db_inst $pin] findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [eco_on_clock $driver] || [$net getSigType] eq "CLOCK"} {
+      puts "eco: split $name: $value, not a data net, left"
+      continue
+    }
+    if {$net ni $split} {
+      lappend split $net
+    }
+  }
+  foreach net $split {
+    eco_start_edits
+    set count [llength [$net getITerms]]
+    set groups [eco_split_net $net]
+    puts "eco: split [$net getName]: [expr {$count - 1}] loads behind $groups buffers"
+  }
+  puts "eco: [llength $split] nets split"
+}
+
 # HOLD MISSES
 # The cells of the worst hold path of each endpoint short of the hold
 # margin at the fast corner, launching register included, go one flavor
@@ -321,15 +426,11 @@ if {[info exists ::env(MXU_ECO_HOLD_CELL)]} {
   set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack]
   set hold_buffers {}
-  set touched {}
   set units [$eco_block getDbUnitsPerMicron]
   # Path ends are stale once the netlist changes, so the pins come first.
   set endpoints {}
   foreach end $ends {
     lappend endpoints [get_property $end endpoint]
-  }
-  if {[llength $endpoints]} {
-    global_route -start_incremental
   }
   foreach endpoint $endpoints {
     set before [eco_hold_slack $endpoint]
@@ -338,6 +439,7 @@ if {[info exists ::env(MXU_ECO_HOLD_CELL)]} {
       puts [format "eco: hold buffer %s: %.1f ps of hold, %.1f ps of setup, left" [get_full_name $endpoint] $before $setup]
       continue
     }
+    eco_start_edits
     set inst [eco_db_inst $endpoint]
     set iterm [$inst findITerm [get_property $endpoint lib_pin_name]]
     set net [$iterm getNet]
@@ -356,49 +458,51 @@ if {[info exists ::env(MXU_ECO_HOLD_CELL)]} {
       continue
     }
     lappend hold_buffers $buffer
-    lappend touched $net [$iterm getNet]
+    lappend ::eco_new_cells $buffer
+    lappend ::eco_touched $net [$iterm getNet]
     puts [format "eco: hold buffer %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" [get_full_name $endpoint] \
       [$buffer getName] $before [eco_hold_slack $endpoint] $setup [eco_slack $endpoint]]
   }
   puts "eco: [llength $hold_buffers] hold buffers"
+}
 
-  # Placement and routing of the new cells
-  if {[llength $endpoints]} {
-    set locked {}
-    foreach inst [$eco_block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $hold_buffers} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach net [lsort -unique $touched] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-
-    # CLOCK RULES
-    # The router reads back no taper of a routed clock net at its pins, and
-    # then holds every pin via of the tree to the rule's double spacing
-    # (several hundred violations that it does not repair). As in the second
-    # revision's stage, a routed net leaves its rule for the route.
-    set lifted {}
-    foreach net [$eco_block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend lifted $net $rule
-        $net setNonDefaultRule NULL
-      }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    foreach {net rule} $lifted {
-      $net setNonDefaultRule $rule
+# PLACEMENT AND ROUTING OF THE NEW CELLS
+if {[info exists ::eco_editing]} {
+  set locked {}
+  foreach inst [$eco_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::eco_new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $::eco_touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # CLOCK RULES
+  # The router reads back no taper of a routed clock net at its pins, and
+  # then holds every pin via of the tree to the rule's double spacing
+  # (several hundred violations that it does not repair). As in the second
+  # revision's stage, a routed net leaves its rule for the route.
+  set lifted {}
+  foreach net [$eco_block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend lifted $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach {net rule} $lifted {
+    $net setNonDefaultRule $rule
+  }
+  puts "eco: [llength $::eco_new_cells] new cells placed and [llength [lsort -unique $::eco_touched]] nets routed again"
 }

@@ -30,7 +30,9 @@ proc mxu_trunk_buffer {name x y input} {
   set master [[ord::get_db] findMaster $::env(MXU_CTS_TRUNK_CELL)]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # A net may not share its name with a cell in a Verilog netlist: the gate
+  # level runs of the top stopped on the trunk in clean-4 for that.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x)}] [expr {round($y)}]

@@ -69,3 +69,9 @@ export MXU_DRT_THREADS = 12
 # The top's routed wires left many more endpoints short than the lane's
 # (run top-route-3), so the ECO may swap more cells.
 export MXU_ECO_MAX_SWAPS = 3000
+
+# In run clean-4 the swaps left one scan path of the scoreboard 2.2 ps short
+# of hold at FF, with no slower flavor on its path. The top's ECO puts a
+# delay cell in front of such an endpoint where its setup slack allows.
+export MXU_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export MXU_ECO_HOLD_CELL_DELAY = 30
