@@ -12,18 +12,21 @@ VIEW_INPUTS = $(foreach level,mxu_top mxu_lane,$(call level_results,$(level))/6_
   $(addprefix $(call level_results,mxu_lane)/,mxu_lane.lef mxu_lane_slow.lib mxu_lane_typ.lib mxu_lane_fast.lib) \
   $(foreach level,mxu_top mxu_lane,flow/$(level)/func.sdc flow/$(level)/shift.sdc)
 
-.PHONY: views
-views: $(VIEW_FILES)
+.PHONY: views views-inputs
+views: views-inputs
+	@$(MAKE) --no-print-directory $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files of revision $(REV) in $(VIEWS)"
 
 # MISSING INPUTS
 # Every input is checked before the first file is written. An input that
-# is missing stops the target here, with its name.
-$(VIEW_INPUTS):
-	@echo "FAIL views: $@ is missing; revision $(REV) needs both levels routed" >&2
-	@exit 1
+# is missing stops the target here, with its name. A rule for each input
+# would also stand in for the second revision's real rule of its top GDS.
+views-inputs:
+	@for input in $(VIEW_INPUTS); do \
+	  test -e $$input || { echo "FAIL views: $$input is missing; revision $(REV) needs both levels routed" >&2; exit 1; }; \
+	done
 
-$(VIEWS): $(VIEW_INPUTS)
+$(VIEWS):
 	mkdir -p $@
 
 # LAYOUT AND ABSTRACT

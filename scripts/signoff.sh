@@ -56,7 +56,29 @@ done
 wait $top_signoff
 record $?
 
-for name in mxu_lane mxu_top; do
+# SECOND REVISION
+# The write arbiter's ECO on the routed base lane, and the base top merged
+# again around the new lane. The top's levels check reads the second
+# revision's lane run, so the two runs follow each other.
+step eco-build make top-eco NUM_CORES=8
+built=$?
+record $built
+names="mxu_lane mxu_top"
+if [ "$built" -eq 0 ]; then
+  names="$names mxu_lane-eco mxu_top-eco"
+  step mxu_lane-eco signoff_level mxu_lane-eco 8
+  record $?
+  step mxu_top-eco signoff_level mxu_top-eco 8 &
+  eco_signoff=$!
+  for check in $OWN_CHECKS; do
+    step "$check-eco" make "$check" REV=eco
+    record $?
+  done
+  wait $eco_signoff
+  record $?
+fi
+
+for name in $names; do
   grep -h "^SIGNOFF" "$logs/$name.log" | sed "s/^/$name: /"
 done
 echo "$passed passed, $failed failed"

@@ -9,7 +9,10 @@ RESET_X_LANE_NETLIST ?= $(SCAN_LANE_NETLIST)
 RESET_X_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)
 MACRO_MODELS = models/fakeregfile_128x64.v models/fakeram7_64x256.v
 SCAN_MODELS = $(KIT_GATE_MODELS) $(MACRO_MODELS)
-RESET_X_MODELS = models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+# Every clock gate flavor of the kit, as for the scan shift: the flow swaps
+# the RTL's RVT gates to SLVT, and a model of the RVT gate alone stopped this
+# check on the routed top of clean-4.
+RESET_X_MODELS = $(KIT_GATE_MODELS) $(MACRO_MODELS)
 SCAN_CASES = tests/cases/scan
 RESET_X_CASES = tests/cases/reset_x
 
@@ -82,6 +85,7 @@ NO_RESET_ROOT = $(SCAN_BUILD)/quarter_count_no_reset
 NO_RESET_RUN = $(RESET_X) --work $(SCAN_BUILD)/reset_x_bad --design designs/mxu_top.json --root $(NO_RESET_ROOT)
 
 check-reset-x-bad:
+	$(call kit_cell_models,four_state_reset)
 	rm -rf $(NO_RESET_ROOT)
 	mkdir -p $(NO_RESET_ROOT)
 	cp -r rtl designs $(NO_RESET_ROOT)/
