@@ -28,7 +28,7 @@ file                                           content
 The Liberty views are real corners, each written in a session of its own
 from the kit's SS, TT or FF cells. The parasitics are not. The kit has one
 OpenRCX rules file with a single model, so the three SPEF files of a level
-hold the same extraction. For run clean-2 it equals the flow's own
+hold the same extraction. In run clean-2 it equalled the flow's own
 ``6_final.spef`` of each level.
 
 The SDCs source the sign-off command's ``/opt/signoff/sdc.tcl`` for
@@ -36,9 +36,10 @@ The SDCs source the sign-off command's ``/opt/signoff/sdc.tcl`` for
 reading them, so that the budgets count from the built tree. The functional
 SDC holds ``scan_en`` at 0 only where ``SIGNOFF_MODE`` is set.
 
-We collected the base revision's views from run clean-2. The second
-revision's follow from its routed levels (``build/mxu_lane-eco`` and
-``build/mxu_top-eco``), which are not built yet.
+The views of both revisions follow from their routed levels
+(``build/mxu_LEVEL-base`` and ``build/mxu_LEVEL-eco``). Run clean-4 built
+and signed off all four, and ``make views`` collected the 18 files of each
+revision from them.
 
 Port timing reference
 ---------------------
@@ -82,29 +83,34 @@ data would need 623 + 555 + 35 ps at SS before any clock-to-output delay,
 which is more than the period, and the 512 load inputs would need hold delay
 for the whole insertion.
 
-We measured the latencies with OpenSTA on the routed levels of run clean-2,
-one corner a session, with the functional SDC, its 5% derate and the flow's
-extraction. Each figure is midway between the early and the late arrival,
-in ps.
+We measured the latencies on the routed levels of run clean-4 with the
+project's flat clock check (``make check-clock-tree``: both netlists, the
+lane's parasitics under each lane instance, the functional SDC with its
+derates), one corner a session, at SS and at FF. Each figure is the late
+arrival of the rising edge at a register or SRAM clock pin, with the 5%
+late derate, in ps. The typical corner was not measured.
 
-======  ======================  ===========================  =======================  ===================
-corner  ``clk`` port to the     ``ring_clk`` port to the     ``clk`` port to the      lane ``clk`` pin to
-        top's registers (mean)  ring registers (mean)        four lane ``clk`` pins   lane registers (mean)
-======  ======================  ===========================  =======================  ===================
-SS      623.1                   82.3                         325.8 to 342.8           313.8
-TT      479.7                   60.4                         248.4 to 264.4           238.0
-FF      401.2                   48.3                         205.9 to 221.0           196.5
-======  ======================  ===========================  =======================  ===================
+======  ======================  ==========================  ===========================
+corner  ``clk`` port to the     ``clk`` port to the lanes'  ``ring_clk`` port to the
+        top's registers         registers, mean of each     ring registers (mean)
+        (mean, range)           lane (range)
+======  ======================  ==========================  ===========================
+SS      427.3 (405.5 to 460.9)  404.9 to 410.1 (376.3 to    87.8
+                                429.8)
+FF      276.9 (261.4 to 308.2)  265.4 to 269.9 (242.3 to    51.5
+                                287.8)
+======  ======================  ==========================  ===========================
 
-Sign-off of run clean-2 reads the same means at SS. The lane's registers
-end at its pin's arrival plus its own mean, 640 to 657 ps at SS, which is
-about 17 to 34 ps after the mean of the top's own registers. The lane's
-Liberty views carry its internal latency in their arcs, so a lane is timed
-from its ``clk`` pin. Runs clean-3 and clean-4 rebuilt both trees, so these
-figures will change. In clean-4 the lane's sign-off reads its registers'
-mean arrival from its ``clk`` pin at 249.9 ps at SS, 191.9 ps at TT and
-160.5 ps at FF. The top of clean-4 had not been routed when this note was
-written, so the block's own figures still come from clean-2.
+The mean over all 21,403 ``clk`` sinks is 414.8 ps at SS and 271.1 ps at FF.
+The lanes' registers end about 20 ps before the top's own at SS. Sign-off
+of the top takes its port reference from the top's registers alone (the
+lanes are blocks there), so its outside registers are balanced to the
+first column. A flat analysis, which takes the mean over all registers,
+places the reference 18 ps earlier, and the ``st_data`` outputs then miss
+by 7.6 ps (see the pending list). The lane's Liberty views carry its
+internal latency in their arcs, so a lane is timed from its ``clk`` pin: its
+sign-off reads its registers' mean arrival from that pin at 249.9 ps at SS,
+191.9 ps at TT and 160.5 ps at FF.
 
 Lane placement
 --------------
@@ -131,8 +137,9 @@ Scan
 Chains 0 to 15 run through the lanes, chain ``4k + i`` through chain ``i`` of
 lane ``k``. Chains 16 to 26 run through the top's ``clk`` registers and chain
 27 through the ring node. Their lengths and output polarity are in the
-interface note (Scan). The routed netlists of run clean-2 have those
-lengths (``make check-scan``). The shift mode has these rules:
+interface note (Scan). The routed netlists of run clean-4 have those
+lengths (``make check-scan``: the lane's 4 chains of 805 to 806 flops, the
+top's 28 chains of 68 to 806). The shift mode has these rules:
 
 * ``scan_en`` is 0 in functional mode, and sign-off times that mode with it
   held at 0.
@@ -167,8 +174,8 @@ since their drops add:
 =======  =====  ==============================  =======
 level    share  signed off at                   run
 =======  =====  ==============================  =======
-lane     1.0%   0.30% (2.07 mV)                 clean-2
-top      2.0%   1.72% on VDD, 1.65% on VSS      clean-2
+lane     1.0%   0.29% (2.05 mV)                 clean-4
+top      2.0%   1.73% on VDD, 1.66% on VSS      clean-4
 =======  =====  ==============================  =======
 
 Both figures are conservative. Sign-off counts each register-file bank at
@@ -230,5 +237,6 @@ plan's Load latency, which gives them for each run), the contest and
 throughput from the bench's ``test=conflict`` and ``test=workload``. No line
 waits in the sustained workload. Where one waits, it is still written no
 later than a chained read of it needs it.
-The second revision's clock latencies and drop follow from its routed
-build.
+The second revision's top is the base's layout and its lane keeps the
+base's tree, so we did not measure its clock latencies and drop apart. Its
+sign-off in run clean-4 read the same slack and drop checks as passed.

@@ -4,7 +4,8 @@ Run clean-4
 The lane of clean-3 rebuilt from its tree stage with a clock balance that
 reads the clock from a global route (commit 32588dd), its sign-off, the
 second revision's ECO on that lane (commit 8540d6b), and the top built on
-the new lane's views (commit aeac1bc). The lane was built in a scratch
+the new lane's views (commit aeac1bc), which the ECO stage of commit
+2163443 brought to sign-off. The lane was built in a scratch
 clone at 8 threads from clean-3's placed database. The top and the second
 revision were built in clones of their own that read the lane's folder.
 
@@ -152,10 +153,164 @@ the scan enable held low and global-route parasitics:
 * hold +4.9 ps at FF, at ``u_load_path/port_data[510]``.
 
 In trial top-4 the same outputs read -176 ps before the repair at global
-route. The detailed route found 34,780 violations after its first pass and
-8,868 after its second. It was still running when this record was written,
-so the top's sign-off, the own checks through the hierarchy and the second
-revision's top were not run on clean-4.
+route.
+
+The detailed route (``MXU_DRT_THREADS`` 12) ended clean after ten passes
+(28,139, 8,360, 6,449, 607, 265, 121, 34, 26, 26 and 0 violations), in
+2 h 20 min. Before it, the trunk's five buffers were given net names of
+their own: the trunk script had named each output net after its buffer,
+which a Verilog netlist cannot hold, and the gate-level power run stopped on
+it. The global route database was renamed in place (the route reads no
+names), and ``flow/mxu_top/clock_trunk.tcl`` now names the nets
+``clktrunk_*_net``.
+
+First sign-off
+~~~~~~~~~~~~~~
+
+The ECO stage swapped 152 cells to SLVT for setup (worst -53.0 to +4.7 ps in
+its own view) and 11 for hold. Sign-off then read::
+
+   SIGNOFF OPEN mxu_top-base (not signed off): 27 passed; open: slack, electrical, record
+   fail hold/func/FF: -0.002161 ns, u_ring_node/u_request_sync/sync_out$_SDFF_PN0_/QN to u_scoreboard/may_write[0]$_SDFF_PP0_/SI
+   fail slew/func/SS: 92 pins over; worst u_load_path/port_data[395]$_DFF_P_/SE 0.5722 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst u_load_path/u_aligner/_17900_/Y 26.59 fF (at most 23.04)
+
+Setup met everywhere (+4.9 ps), and LVS, DRC, equivalence, the gate-level
+runs, IR and the mutants passed. The three misses were beyond a threshold
+swap: one BUFx5, already SLVT, drove the scan enable of 86 registers of the
+load port over 33 um; two aligner nets were over their limits at SLVT; the
+scan path into the scoreboard had no slower flavor left.
+
+ECO repair
+~~~~~~~~~~
+
+The ECO stage now splits each net that the swaps leave over its slew or
+capacitance limit among BUFx6f buffers, at most 24 loads each, and the top
+turns on its hold delay cells (HB1xp67, where setup allows). The new cells
+are placed among locked cells and only the nets that they touch are routed
+again, with the clock nets' spacing rule lifted for that route. On the same
+routed database it split four nets with seven buffers and put six delay
+cells in front of hold endpoints; the route of the 23 touched nets ended
+clean after four passes (216, 18, 7 and 0). The GDS was written again from
+that database.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/mxu_top.toml --record`` on that database, with the
+top's pending rows for slack, electrical and record removed, read::
+
+   SIGNOFF PASS mxu_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +5.1 ps at SS and hold +6.2 ps at FF. The static drop is 1.73% on
+VDD and 1.66% on VSS. The mutants left four survivors of 30 and one of 20
+in control logic, 26 and 19 caught (``runs/excerpts/mxu_top_clean4_signoff.txt``).
+
+The second revision's top (``make top-eco``) is that layout with the GDS
+merged again around the second revision's lane. Its build had stopped
+before it began: the hand-off views' rule for a missing input also named
+its GDS and replaced its recipe. The views now check their inputs in a
+step of their own. Its record run read::
+
+   SIGNOFF PASS mxu_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the frozen layout met, setup +5.1 ps and hold +6.2 ps
+(``runs/excerpts/mxu_top_eco_clean4_signoff.txt``).
+
+Own checks through the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran every own check on the routed levels of both revisions
+(``REV=eco`` for the second).
+
+=====================  ======================  ======================  ======================
+check                  clean-2                 clean-4, base           clean-4, second
+                                                                       revision
+=====================  ======================  ======================  ======================
+scan shift             pass, 32 chains         pass, 32 chains         pass, 32 chains
+four-state reset       pass, 53 bits           pass, 53 bits           pass, 53 bits
+clock tree, ``clk``    713.3 ps, skew 112.6    460.9 ps, skew 84.6     460.9 ps, skew 83.4
+flat setup, SS         -13.5 ps                -7.6 ps                 -7.3 ps
+flat hold, FF          -13.0 ps                -6.4 ps                 -6.3 ps
+SLVT share, all        27.9%                   28.9%                   28.9%
+utilisation, lane      50.8%                   51.5%                   51.6%
+idle power             17.7%                   17.6%                   17.7%
+=====================  ======================  ======================  ======================
+
+The clock tree limits are 595 ps and 100 ps, the SLVT limit 35% and the idle
+limit 15%. The shift mode meets flat timing in both revisions.
+
+The flat setup misses are ``st_data`` outputs. Flat, the port budgets count
+from the mean of all the block's registers, lanes included, and that
+reference pin (``u_sequencer/entry_last_cmd[8]``, 414 ps at SS) is 18 ps
+earlier than the top's own (``u_load_path/tag_owner[101]``, 432 ps). The
+outputs lose that much against the top's sign-off, where they met by about
+10 ps. The hold misses run from lane 2's up bundle (``u_upreg/b_data``,
+clocked at 231.5 ps at FF) into the broadcast entries (304.3 ps), which the
+top's sign-off met through the lane's fast view.
+
+The four-state reset check first stopped on the 777 SLVT clock gates of the
+routed top, since its model list held only the RVT gate. It now models
+every gate flavor of the kit, as the scan shift does, and its bad input
+still fails.
+
+The idle figure splits as follows (``make report-idle-power``, base):
+
+======================================  =======
+group                                   idle mW
+======================================  =======
+lanes' ungated trees                    2.967
+lanes' balance and delay buffers        1.094
+top's ungated tree                      2.085
+top's balance and delay buffers         2.349
+``ld_data`` input buffers               0.975
+leakage                                 1.059
+all standard cells                      11.928
+======================================  =======
+
+The same check on the global-route netlist without the top's wires read
+17.1%.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` collected the 18 files of each revision, from the top's
+clone for the base and from the second revision's clone for ``eco``.
+
+Lane clock gates
+----------------
+
+Trial lane-gate-1 put a clock gate (``mxu_icg``) on each lane's clock pin at
+the top, open while that lane has work in flight, in reset or in shift. For
+lane ``k`` the enable register loads when a sequencer cursor is valid, a
+command to the lane has no credit back, a matrix operation is not yet
+written back there, a line sits in the aligner's align register or the
+lane's ``ld_ready`` is low, and it stays open two more cycles, which covers
+the MAC pipeline from the operand register to the accumulator. The trunk
+then ends at the four gates, each moved into the north strip beside its
+lane's pin. The changes are in ``runs/trials/lane-gate-1.diff``.
+
+* Bench: all twelve runs gave the same results (``mac_throughput_pct``
+  100.0). A watch bench ran free-running copies of the four lanes beside the
+  gated ones and required equal state in every cycle, no bundle valid on a
+  stopped edge and every lane stopped within 8 cycles of the block going
+  idle. It passed all runs of both revisions, and failed on each of five
+  broken enables.
+* Idle power, tree stage without the top's wires: 9.5% (5.983 of
+  62.921 mW), against 17.1% for clean-4 at global route read the same way.
+* Lane latency: the trunk read the lanes at 502.9 ps against 418.6 ps in
+  clean-4. The gate is an ICGx1 and drives the lane's clock pin, 23.8 fF in
+  the lane's slow view; a stronger gate or a buffer after it is needed.
+* Mutants: the top's draw caught 25 of 30 against the limit of 26. One new
+  survivor shortens the hold count to one cycle. Every run of both
+  revisions also passes under the watch with a hold of one, since the
+  writeback term already covers the accumulator, so no test can tell the
+  two apart. The other is the aligner's hold term, which the base revision
+  does not reach after reset.
+
+The change is not in the design: CI's mutant check would fail with it, and
+its trunk has not been routed. Its RTL change after the freeze would need
+the review that the plan asks for.
 
 Record
 ------
@@ -166,18 +321,23 @@ passed with ``record`` failing only on its own pending row, which was then
 removed; the next run read SIGNOFF PASS mxu_lane-base with 29 passed
 (``runs/excerpts/mxu_lane_clean4_pass.txt``). The second revision's record
 run read SIGNOFF PASS mxu_lane-eco with 29 passed
-(``runs/excerpts/mxu_lane_eco_clean4_signoff.txt``).
+(``runs/excerpts/mxu_lane_eco_clean4_signoff.txt``). The top's record run
+read SIGNOFF PASS mxu_top-base with 29 passed, ``record`` not applicable in
+that run (``runs/excerpts/mxu_top_clean4_signoff.txt``), and wrote its 19
+figures. The second revision's top wrote its own 19 in the same way.
 
 Next
 ----
 
-* Finish the top's detailed route, then its sign-off, the own checks
-  through the hierarchy (flat timing, clock insertion and skew, idle power)
-  and the second revision's top on the same database.
-* The ``st_data`` outputs: the store collect's read pointer drives the
-  quarters' output selects through one NAND2x2 with ten loads, at a 136 ps
-  slew, and the flow's repair at global route did not reach it. The path
-  needs its select buffered or duplicated at its cause before the next top.
+* Flat timing: give the ``st_data`` outputs the 18 ps by which the flat
+  reference precedes the top's own, at their cause (the store collect's
+  read pointer fans out to the quarters' output selects through two levels
+  of buffers), and raise the hold margin of the lane-to-top paths at FF, or
+  find why the lane's fast view reads them better than flat timing does.
+* Idle power: a lane clock gate with a stronger cell, a review of the RTL
+  change and a test for the hold count, or an enable without it.
+* The release run: one ``make signoff`` from a clean checkout, which now
+  builds and signs off both revisions.
 * The top's balance reads a new full route each round, and some groups
   move by about 25 ps between routes. A route that keeps the clock nets'
   topology between rounds would let the balance settle closer to its

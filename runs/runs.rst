@@ -261,11 +261,41 @@ views, so those figures are estimates.
      - :doc:`clean-4`
    * - top clean-4 (lane of clean-4)
      - aeac1bc
-     - global route; detailed route running at landing
-     - -31.9 (st_data, functional mode, routing estimate)
-     - -628 (functional mode)
+     - GDS, sign-off: OPEN on hold and slew
      - +4.9
      - 0
-     - 34,780 after the first pass, 8,868 after the second
-     - 59,979 die, 910 balance buffers, 1,016 hold buffers
+     - -2.2 (scan path)
+     - 0
+     - 0
+     - 59,963 die, 910 balance buffers, 1,016 hold buffers
+     - :doc:`clean-4`
+   * - top clean-4 with the ECO's splits and hold cells
+     - 2163443
+     - ECO, GDS, sign-off, record
+     - +5.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 59,963 die, 13 cells added
+     - :doc:`clean-4`
+   * - top-eco clean-4
+     - 62a3656
+     - second revision's top: the GDS merged again, sign-off, record
+     - +5.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 59,963 die
+     - :doc:`clean-4`
+   * - lane-gate-1 (trial, lane of clean-4)
+     - not in the design
+     - tree stage
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 59,963 die, 873 balance buffers
      - :doc:`clean-4`
