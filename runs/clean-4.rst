@@ -129,9 +129,9 @@ new flip-flops under ``except``), goals 2 of 2 (20 cells added or moved).
 Top
 ---
 
-The top was built at 6 threads to global route and routed at 8, on the lane
-views of clean-4 (slow, typical and fast, one corner a session). At its
-tree stage the trunk read the lanes' registers at 418.6 ps and the top's
+The top was built at 6 threads to global route and routed with the flow's
+12 router threads, on the lane views of clean-4 (slow, typical and fast,
+one corner a session). At its tree stage the trunk read the lanes' registers at 418.6 ps and the top's
 latest group at 424.4 ps with placement parasitics, so the root took no
 delay buffer. The balance then read the global route: 362 groups from
 330.7 to 454.7 ps in its first round, 910 balance buffers after nine
@@ -157,12 +157,11 @@ route.
 
 The detailed route (``MXU_DRT_THREADS`` 12) ended clean after ten passes
 (28,139, 8,360, 6,449, 607, 265, 121, 34, 26, 26 and 0 violations), in
-2 h 20 min. Before it, the trunk's five buffers were given net names of
-their own: the trunk script had named each output net after its buffer,
-which a Verilog netlist cannot hold, and the gate-level power run stopped on
-it. The global route database was renamed in place (the route reads no
-names), and ``flow/mxu_top/clock_trunk.tcl`` now names the nets
-``clktrunk_*_net``.
+about 2 h 40 min with its pin access. Before it, the trunk's five output
+nets were renamed in the global-route database. The trunk script had named
+each after its buffer, which a Verilog netlist cannot hold, and the
+gate-level power run stopped on it. The route reads no names, and
+``flow/mxu_top/clock_trunk.tcl`` now names the nets ``clktrunk_*_net``.
 
 First sign-off
 ~~~~~~~~~~~~~~
