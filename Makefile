@@ -20,6 +20,7 @@ help:
 	@echo "lane-eco top-eco the second revision on the routed base levels"
 	@echo "eco-src          the second revision's sources, rtl/ and tb/ with eco/ applied"
 	@echo "check-lane-watch check-lane-watch-bad  lane write arbiter rules and load latency, both revisions"
+	@echo "check-lane-clock check-lane-clock-bad  lane clock gates against ungated lane copies, both revisions"
 
 # RUN FOLDERS
 # build/LEVEL-REV holds ORFS's results, logs, reports and objects, and a copy
@@ -174,14 +175,14 @@ ci:
 # Rebuilds both levels to GDS and runs the sign-off command on each, then
 # the project's own checks. Outside CI: it takes hours.
 OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-clock-slew \
-  check-slvt check-utilisation check-idle-power
+  check-slvt check-utilisation check-idle-power check-lane-clock
 
 # Each own check on its bad input, expected to fail.
 .PHONY: signoff test-own-checks
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" scripts/signoff.sh
 
-test-own-checks: check-scan-bad check-reset-x-bad test-levels check-idle-power-bad
+test-own-checks: check-scan-bad check-reset-x-bad test-levels check-idle-power-bad check-lane-clock-bad
 
 # PROTOCOL MODELS
 # Outside CI: each Murphi model runs for up to five minutes.
@@ -232,7 +233,7 @@ $(ECO_TOP)/results/6_final.gds: $(ECO_LANE)/results/6_final.gds $(BASE_TOP)/resu
 
 
 # OWN CHECKS
--include tests/checks.mk tests/scan.mk tests/levels.mk tests/power.mk tests/eco.mk
+-include tests/checks.mk tests/scan.mk tests/levels.mk tests/power.mk tests/eco.mk tests/lane_clock.mk
 -include flow/handoff.mk
 
 .PHONY: clean-lane clean-top

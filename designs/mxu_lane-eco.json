@@ -40,6 +40,7 @@
       "build/eco-src/rtl/common/mxu_sync2.sv",
       "build/eco-src/rtl/top/mxu_aligner.sv",
       "build/eco-src/rtl/top/mxu_broadcast.sv",
+      "build/eco-src/rtl/top/mxu_lane_enable.sv",
       "build/eco-src/rtl/top/mxu_load_path.sv",
       "build/eco-src/rtl/top/mxu_oldest.sv",
       "build/eco-src/rtl/top/mxu_regs.sv",

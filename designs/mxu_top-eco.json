@@ -20,6 +20,7 @@
     "build/eco-src/rtl/lane/mxu_lane_wrsteer.sv",
     "build/eco-src/rtl/top/mxu_aligner.sv",
     "build/eco-src/rtl/top/mxu_broadcast.sv",
+    "build/eco-src/rtl/top/mxu_lane_enable.sv",
     "build/eco-src/rtl/top/mxu_load_path.sv",
     "build/eco-src/rtl/top/mxu_oldest.sv",
     "build/eco-src/rtl/top/mxu_regs.sv",

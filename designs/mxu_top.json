@@ -20,6 +20,7 @@
     "rtl/lane/mxu_lane_wrsteer.sv",
     "rtl/top/mxu_aligner.sv",
     "rtl/top/mxu_broadcast.sv",
+    "rtl/top/mxu_lane_enable.sv",
     "rtl/top/mxu_load_path.sv",
     "rtl/top/mxu_oldest.sv",
     "rtl/top/mxu_regs.sv",

@@ -268,3 +268,101 @@ Liberty. The reviewer recomputed the budgets from the cell delays at SS and FF.
      - None in the balance. Timing repair runs after the balance, and
        sign-off times every enable.
      - sign-off ``slack``
+
+Lane clock gate review
+----------------------
+
+The lane clock gates (plan, Lane clock gates, and the RTL freeze entry)
+were reviewed against the requirements, the plan's Clocks, Floorplan and
+RTL freeze sections, the RTL of the enable and of the lane, the trunk
+script and the clock watch. The reviewer traced each case cycle by cycle
+from the RTL, and simulated nothing. It found no cycle in which a lane
+register needs an edge while the enable is off: after reset, in scan shift,
+on a command, after the last credit, through a matrix operation and its
+writeback, on a load line, and on the second revision's withheld lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - The plan's mutant text described the earlier enable of trial
+       lane-gate-1, with a hold count of two cycles, and its figure of 25 of
+       30 came from that enable.
+     - high
+     - The mutants were run again on this RTL (run lane-gate-2: 26 of 30 at
+       the base, 27 of 30 at the second revision) and the text rewritten
+       from that run.
+     - sign-off ``mutants`` on both tops
+   * - R28
+     - The hold's explanation in the plan and the enable's comment left out
+       the distribution register: a line in the align register reaches the
+       lane's port register two edges later, not one. The RTL was right.
+     - low
+     - Both now name the distribution register step.
+     - ``make check-lane-clock-bad``, case ``no_hold``
+   * - R29
+     - Only the clock watch sees the gates, and it ran by hand. A gate that
+       never closes passes the sign-off bench.
+     - medium
+     - ``check-lane-clock`` is an own check of ``make signoff``; CI runs it
+       and ``check-lane-clock-bad``, which ``test-own-checks`` also runs.
+     - CI steps ``lane_clock`` and ``lane_clock_bad``
+   * - R30
+     - No bad case removed the align or the ``ld_ready`` term, and none ran
+       on the second revision. The plan gave ``ld_ready`` the skid, which
+       the writeback term already covers; its role is the lane's first
+       cycle after reset.
+     - medium
+     - Cases ``no_align``, ``no_ready`` and, on the second revision's
+       ``test=conflict``, ``second_no_writeback_no_ready``. The plan's
+       table gives ``ld_ready`` its role after reset.
+     - ``make check-lane-clock-bad`` (8 cases)
+   * - R31
+     - The watch's compared state left out the second revision's lost-cycle
+       count, which a missed edge could change without reaching a port.
+     - low
+     - The count is compared in the second revision's build. No bad case
+       yet makes it differ, so that part of the compare has not been seen
+       to fail.
+     - ``make check-lane-clock``
+   * - R32
+     - The gate adds a stage to each lane's clock. Its delay was not
+       measured, and a later lane moves the top's tree root later.
+     - medium
+     - Measured at the tree stage of run lane-gate-2: the lanes' latest
+       group at 415.8 ps against 418.6 ps in clean-4, with no root delay
+       added to the top's tree.
+     - own checks ``check-clock-tree`` and ``check-flat-timing``; sign-off
+       ``slack``
+   * - R33
+     - The trunk puts each gate 1 um above its lane, inside the row halo
+       and off the site grid; only the detailed placement after the tree
+       makes it legal, and the plan's Floorplan section does not name the
+       gates.
+     - low
+     - The detailed placement after the tree legalises the gates, and the
+       plan's Lane clock gates section names their place.
+     - sign-off ``placement``
+   * - R34
+     - The idle figures in the plan and in the pending list disagreed, and
+       the 3.9% of trial lane-gate-1 came from a top without a clock tree.
+     - medium
+     - The plan and the pending list give the figure of the routed top of
+       run lane-gate-2 with its run.
+     - own check ``check-idle-power``
+   * - R35
+     - The change also adds a case to the base bench, and voids the
+       sign-off of both revisions of clean-4.
+     - medium
+     - The bench case was read against the plan's Lane clock gates section,
+       apart from the enable's RTL: it offers a store, a load, a matrix
+       operation and a store, each after 40 idle cycles and after 6 down to
+       1. It offers no misaligned load and no accumulating operation. Both
+       revisions are built and signed off again.
+     - ``make signoff``

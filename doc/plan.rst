@@ -359,6 +359,58 @@ Clock structure and Run clean-4.
 Clock gates are the wrapper ``mxu_icg`` around the kit's ICG cell, with its
 test enable on ``scan_en`` and its domain's reset ORed into the enable.
 
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+Each lane's clock pin is driven by a gate of its own at the top,
+``g_lane_clock[k].u_lane_gate`` for lane ``k``, so that the lane's whole
+tree stops while the lane has nothing in flight. The gate's enable is the
+register ``clock_on`` in ``g_lane_clock[k].u_lane_enable``, with only the
+wrapper's reset term between it and the gate, because the gate sees the
+clock at the lane pin, about 275 ps before the spine's registers do.
+
+The enable is on in the cycle after any of the following holds, and for one
+cycle more:
+
+=====================================================  ======================================================
+condition, read at the top                             lane state that it covers
+=====================================================  ======================================================
+a sequencer cursor holds a micro-op's next command     a command on the down bundle in the next cycle
+a command to the lane has not returned its credit      command queue, bank reads, B source and store reads
+a matrix operation not yet written back in the lane     accumulators and writeback, the operation's B groups
+a line waits in the aligner's align register           a load line on the down bundle in the next cycle
+the lane's ``ld_ready`` is low                         the lane's first cycle after its reset; lines in the
+                                                       lane's skid (second revision)
+=====================================================  ======================================================
+
+The first three come from the sequencer (``lane_busy``) and are kept for
+each lane from its own credit and writeback counts. The enable acts one
+cycle after its inputs. A matrix operation's steps run from the operand
+register through the products and the sums into the accumulator, and the
+writeback term holds the gate open until the operation's result is written
+back, so the credit term need not cover that pipeline. The hold of one cycle
+covers a load line. A line that is in the align register in one cycle is in
+the distribution register in the next, enters the lane's port register at
+the edge that ends that cycle, and is written to its bank, or moves into the
+skid, at the edge after. The align term lets the first of those edges
+through and the hold the second. In the second revision a line is withheld
+only on a writeback's turn, while the writeback term still holds, and with
+a line in the skid ``ld_ready`` is low. ``ld_ready`` also opens the gate for
+the lane's first cycle after its reset, at whose end it rises. In every
+other cycle each valid of the lane's pipeline and bundles is low, so no lane
+register would change if clocked, and the gate saves power only.
+
+The gate is the kit's ICGx8DC in SLVT, which the clock trunk puts in place
+of the RTL's cell when it moves the gate beside the lane pin. It drives the
+lane pin (23.8 fF in the lane's slow view) in about 26 ps at SS, where the
+gate of one takes about 110 ps (trial lane-gate-1 read the lanes 84 ps later
+with it).
+
+The enable's two registers have no reset. ``ld_ready`` is low through the
+lane's reset and in its first cycle after it, so the enable is on at the
+edge at which ``ld_ready`` rises. The wrapper opens the gate in the lane's reset
+and in scan shift.
+
 Scan
 ----
 
@@ -451,6 +503,25 @@ beat and completion against its own copy of the architectural state. Its
 sustained workload prints ``FIGURE mac_throughput_pct``. The ordering rules of
 the load return path and the scoreboard are model-checked in Murphi.
 
+The sign-off bench sees only the ports, so the lane clock gates are checked
+by ``make check-lane-clock``. It runs the whole bench of each revision
+with a copy of every lane on the free-running clock, driven by the lane's
+own reset and down bundle. In every cycle after reset each lane must
+equal its copy in its up bundle and its pipeline state (queue pointers,
+port and skid valids, read tags, MAC stage valids, accumulator buffers and
+bank bypass). No valid on a lane's bundles and no low ``ld_ready`` may
+meet a stopped edge, and every lane's clock must stop within 8 cycles of
+the bench seeing the block idle. ``test=hazards`` ends with each kind of
+micro-op alone after 40 idle cycles and after 6 down to 1, so that each
+wakes stopped clocks, and must stop every lane's clock for 32 edges in a
+row. ``make check-lane-clock-bad`` makes every check fail once, on copies
+of the enable without the cursor, the credit, the writeback, the align or
+the ``ld_ready`` term, without the hold, and always on, and on the second
+revision's ``test=conflict`` with both the writeback and the ``ld_ready``
+term taken out. The sign-off bench fails on the missing align term too, but
+passes the missing ``ld_ready`` term, the missing hold and the gate that
+never closes. CI and ``make signoff`` run both targets.
+
 The bench reaches every line and branch of the RTL but two groups, which only
 the second revision can reach in the full design: the load port's skid
 entries, which fill only when the write arbiter withholds a grant, and the
@@ -495,6 +566,23 @@ database passed as well (26 of 30 caught, 19 of 20 in control logic, 24 of
 24 gate-level runs, record Idle power by clock group). Its survivors are
 the five of clean-2.
 
+The lane clock gates add expressions to the top, and its default draw
+moves. In run lane-gate-2 it catches 26 of 30 at the base, as the draw on
+the frozen RTL did, and 18 of 20 in control logic; the second revision's
+top catches 27 of 30 and 16 of 20. Two survivors are new:
+
+- Lane 2's ``ld_ready`` term held at 0 in its enable (both revisions).
+  Without it the lane's ``ld_ready``, which its reset sets low, stays low
+  after the reset until the lane's first command or load line opens the
+  gate, about 63 cycles later in ``test=hazards``. The first load then
+  waits one cycle more in the align register, and no data changes, so the
+  sign-off bench cannot see it. The clock watch's ``no_ready`` case fails
+  on it (a low ``ld_ready`` at a stopped edge, and the up bundle apart from
+  the free-running copy).
+- Lane 2's cursor term held at 1 (control logic, both revisions), which
+  only keeps that lane's clock running. The clock watch's idle rule fails on
+  it, as on the enable held on (``always_on``).
+
 RTL freeze
 ----------
 
@@ -513,6 +601,20 @@ Changes after the freeze:
   whose registers had not yet been reset. The change adds no logic to the
   netlist: the register that records the reset drives only the
   assertions.
+- Each lane's clock is gated at the top (Lane clock gates). The reason is
+  the idle power of run clean-4's routed top, 17.6% of full load in
+  standard cells (11.928 of 67.591 mW) against the specification's 15%.
+  Its breakdown put 4.1 mW of the idle draw in the four lanes' clock: 2.967
+  mW in their ungated trees and 1.094 mW in balance and delay buffers, all
+  toggling while no micro-op was in flight. The change adds four gates and
+  eight flip-flops with their enable logic at the top, an output of the
+  sequencer and one of the load path. The lane and its ports are
+  unchanged. Trial lane-gate-1 held the enable two cycles after its last
+  wake; no run of either revision told that from a hold of one, and the
+  writeback term covers the matrix pipeline, so the enable holds one cycle,
+  which the load line needs (the clock watch's ``no_hold`` case fails
+  without it). The lane trunk of the flow ends at the four gates, which
+  stand beside the lane pins.
 
 Second revision
 ---------------

@@ -43,6 +43,15 @@ step signoff_mxu_top-eco signoff run signoff/mxu_top-eco.toml -j 3 --only lock,d
   --out build/signoff-ci/mxu_top-eco &
 top_eco_function=$!
 
+# LANE CLOCK GATES
+# The sign-off bench sees only the ports, so the watch compares each gated
+# lane with a free-running copy, on both revisions, and must fail on each
+# broken enable.
+step lane_clock make check-lane-clock
+record $?
+step lane_clock_bad make check-lane-clock-bad
+record $?
+
 wait $lane_function
 record $?
 wait $top_function

@@ -25,9 +25,11 @@ stop() {
 }
 
 # BUILD AND SIGN-OFF COMMAND
-# The lane is built with its views first. Its sign-off then runs beside the
-# top's build (four jobs beside the flow's eight threads), and must end
-# before the top's, whose levels check reads the lane's whole run.
+# The lane is built with its views first. Its sign-off and the second
+# revision's lane, which starts from the routed base lane, then run beside
+# the top's build (four jobs and two threads beside the flow's eight). The
+# lane's sign-off must end before the top's, whose levels check reads the
+# lane's whole run.
 step lane-build make lane-views NUM_CORES=8
 built=$?
 record $built
@@ -35,18 +37,33 @@ record $built
 
 step mxu_lane signoff_level mxu_lane 4 &
 lane_signoff=$!
+step eco-lane-build make lane-eco NUM_CORES=2 &
+eco_lane=$!
 
 step top-build make top-route NUM_CORES=8
 built=$?
 record $built
 wait $lane_signoff
 record $?
+wait $eco_lane
+eco_lane_built=$?
+record $eco_lane_built
 [ "$built" -eq 0 ] || stop
 
-# The own checks read only the built levels, so they run beside the top's
-# sign-off.
-step mxu_top signoff_level mxu_top 8 &
+# The top's sign-off, the second revision's lane sign-off and the merge of
+# the second revision's top run side by side; the own checks read only the
+# built levels and follow them.
+step mxu_top signoff_level mxu_top 6 &
 top_signoff=$!
+names="mxu_lane mxu_top"
+eco_built=1
+if [ "$eco_lane_built" -eq 0 ]; then
+  step mxu_lane-eco signoff_level mxu_lane-eco 4 &
+  eco_lane_signoff=$!
+  step eco-build make top-eco NUM_CORES=2
+  eco_built=$?
+  record $eco_built
+fi
 
 # OWN CHECKS
 for check in $OWN_CHECKS; do
@@ -60,14 +77,13 @@ record $?
 # The write arbiter's ECO on the routed base lane, and the base top merged
 # again around the new lane. The top's levels check reads the second
 # revision's lane run, so the two runs follow each other.
-step eco-build make top-eco NUM_CORES=8
-built=$?
-record $built
-names="mxu_lane mxu_top"
-if [ "$built" -eq 0 ]; then
-  names="$names mxu_lane-eco mxu_top-eco"
-  step mxu_lane-eco signoff_level mxu_lane-eco 8
+if [ "$eco_lane_built" -eq 0 ]; then
+  wait $eco_lane_signoff
   record $?
+  names="$names mxu_lane-eco"
+fi
+if [ "$eco_built" -eq 0 ]; then
+  names="$names mxu_top-eco"
   step mxu_top-eco signoff_level mxu_top-eco 8 &
   eco_signoff=$!
   for check in $OWN_CHECKS; do

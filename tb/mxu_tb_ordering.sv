@@ -90,7 +90,32 @@ module mxu_tb_ordering;
     bench::wait_cycles(120);
     bench::release_all();
     bench::wait_idle();
+
+    // each kind of work alone after the lanes' clocks have stopped, and
+    // again after 1 to 6 idle cycles
+    work_after_idle(40);
+    for (int gap = 6; gap > 0; gap--)
+      work_after_idle(gap);
     bench::store_all();
+  endtask
+
+  // WORK AFTER IDLE
+  // A store, a load, a matrix operation on the loaded register and a store
+  // of its result, each offered gap cycles after the block is idle. The
+  // lanes' clocks stop a few cycles after the last micro-op leaves them,
+  // and each micro-op here must start them again in time.
+  task automatic work_after_idle(input int gap);
+    for (int step = 0; step < 4; step++) begin
+      bench::wait_idle();
+      bench::wait_cycles(gap);
+      case (step)
+        0: void'(bench::store(2));
+        1: void'(bench::load(24));
+        2: void'(bench::mma(25, 24, 3, gap % 4, gap % 8, 1'b0, 3));
+        default: void'(bench::store(25));
+      endcase
+    end
+    bench::wait_idle();
   endtask
 
   // STALLS

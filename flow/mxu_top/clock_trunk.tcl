@@ -7,14 +7,52 @@
 # their own. The trunk runs from the clk pin through the north strip, one
 # branch a side, with a buffer at least every MXU_CTS_TRUNK_STEP um. The
 # balance then delays the top's own groups to the lanes' latency.
+#
+# A lane whose clock pin is driven by a clock gate of its own keeps the gate:
+# the gate moves into the north strip beside the pin, and its clock input
+# joins the trunk in the pin's place.
+proc mxu_trunk_lane_gate {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
 proc mxu_trunk_detach {} {
   set ::mxu_trunk_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set gates 0
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(MXU_CTS_SPINE_BLOCK)} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set gate [mxu_trunk_lane_gate $net]
+      if {$gate ne "NULL"} {
+        # The gate drives the lane's whole tree from its pin: the kit's
+        # gate of eight drives that pin in 26 ps at SS, against 110 ps for
+        # the gate of one that the RTL names.
+        if {[info exists ::env(MXU_CTS_LANE_GATE_MASTER)]} {
+          $gate swapMaster [[ord::get_db] findMaster $::env(MXU_CTS_LANE_GATE_MASTER)]
+        }
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {max($y, [[$inst getBBox] yMax]) + [$block getDbUnitsPerMicron]}]
+        $gate setLocation [expr {round($x - [[$gate getMaster] getWidth] / 2)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        set iterm [$gate findITerm CLK]
+        set net [$iterm getNet]
+        incr gates
+      }
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
         continue
       }
@@ -22,7 +60,7 @@ proc mxu_trunk_detach {} {
       $iterm disconnect
     }
   }
-  puts "Trunk: [llength $::mxu_trunk_pins] lane clock pins detached"
+  puts "Trunk: [llength $::mxu_trunk_pins] lane clock pins detached, $gates of them behind a lane gate"
 }
 
 proc mxu_trunk_buffer {name x y input} {

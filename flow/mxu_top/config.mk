@@ -42,6 +42,7 @@ export MXU_CTS_SPINE_BLOCK = mxu_lane
 export MXU_CTS_TRUNK = $(MXU_FLOW)/mxu_top/clock_trunk.tcl
 export MXU_CTS_TRUNK_CELL = BUFx12_ASAP7_75t_SL
 export MXU_CTS_TRUNK_STEP = 60
+export MXU_CTS_LANE_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
 export MXU_CTS_STEPS = $(MXU_FLOW)/mxu_top/clock_spine.tcl $(MXU_FLOW)/mxu_top/clock_gates.tcl
 
 # The top's balance routes the level again in full for each estimate: the

@@ -17,6 +17,7 @@ module mxu_aligner
 
   // DISTRIBUTION
   input  logic                 lanes_ready,      // registered copies of every lane's ld_ready
+  output logic                 align_valid,      // a line may enter the distribution register
   output logic                 dist_valid,
   output logic [2:0]           dist_slot,
   output logic [4:0]           dist_reg,
@@ -24,7 +25,6 @@ module mxu_aligner
   output logic [LINE_BITS-1:0] dist_data
 );
 
-  logic                   align_valid;
   logic [LINE_BITS-1:0]   align_data;
   logic [2:0]             align_slot;
   logic [4:0]             align_reg;

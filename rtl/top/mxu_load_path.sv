@@ -28,6 +28,7 @@ module mxu_load_path
 
   // LANES
   input  logic [NUM_LANES-1:0]               lane_ld_ready,
+  output logic                               align_valid,      // a line may reach the lanes in the next cycle
   output logic                               dist_valid,
   output logic [2:0]                         dist_slot,
   output logic [4:0]                         dist_reg,
@@ -386,6 +387,7 @@ module mxu_load_path
     .load_offset (entry_offset[align_slot]),
     .free        (align_free),
     .lanes_ready (lanes_ready),
+    .align_valid (align_valid),
     .dist_valid  (dist_valid),
     .dist_slot   (dist_slot),
     .dist_reg    (dist_reg),

@@ -60,6 +60,7 @@ module mxu_sequencer
   input  logic [NUM_LANES-1:0]               lane_wb_done,
   input  logic                               bcast_fire,
   input  logic                               beat_taken,
+  output logic [NUM_LANES-1:0]               lane_busy,        // the lane has or will get work
 
   // EVENTS
   output logic                               ev_step,
@@ -619,6 +620,14 @@ module mxu_sequencer
       b_in_flight  <= b_in_flight + {3'd0, b_send} - {3'd0, bcast_fire};
       b_ahead       <= b_ahead + AHEAD_BITS'(b_send) - AHEAD_BITS'(a_step_send);
     end
+  end
+
+  // LANE ACTIVITY
+  // A lane is busy while a cursor may still send a command, while one of its
+  // commands has not returned its credit, and while a matrix operation has
+  // not been written back in it. The lane's clock gate reads this.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_busy
+    assign lane_busy[l] = a_valid | b_valid | lane_credit[l] != 4'(LANE_CMD_SLOTS) | wb_count[l] != mma_count;
   end
 
   // LANE COMMAND

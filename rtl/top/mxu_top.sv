@@ -87,6 +87,7 @@ module mxu_top
   lane_cmd_t                           cmd;
 
   // load path
+  logic                                align_valid;
   logic                                dist_valid;
   logic [2:0]                          dist_slot;
   logic [4:0]                          dist_reg;
@@ -126,6 +127,11 @@ module mxu_top
   logic [NUM_LANES-1:0]                lane_st_valid;
   logic [NUM_LANES-1:0][LANE_BITS-1:0] lane_st_data;
   logic [LANE_SCAN_BITS-1:0]           lane_scan_out;
+
+  // lane clocks
+  logic [NUM_LANES-1:0]                lane_busy;
+  logic [NUM_LANES-1:0]                lane_clock_on;
+  logic [NUM_LANES-1:0]                lane_clk;
 
   // RESETS
   mxu_reset u_reset (
@@ -226,6 +232,7 @@ module mxu_top
     .lane_wb_done     (lane_wb_done),
     .bcast_fire       (bcast_fire),
     .beat_taken       (beat_taken),
+    .lane_busy        (lane_busy),
     .ev_step          (ev_step),
     .ev_illegal       (ev_illegal),
     .ev_tag_mismatch  (ev_tag_mismatch),
@@ -284,6 +291,7 @@ module mxu_top
     .entry_offset     (entry_offset),
     .entry_vreg       (entry_vd),
     .lane_ld_ready    (lane_ld_ready),
+    .align_valid      (align_valid),
     .dist_valid       (dist_valid),
     .dist_slot        (dist_slot),
     .dist_reg         (dist_reg),
@@ -341,12 +349,34 @@ module mxu_top
     assign lane_wb_done[k]    = lane_up[k].wb_done;
   end
 
+  // LANE CLOCK GATES
+  // Each lane's clock stops while the lane has nothing in flight, which
+  // leaves its state unchanged. The gate opens in the lane's reset and in
+  // scan shift.
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane_clock
+    mxu_lane_enable u_lane_enable (
+      .clk         (clk),
+      .lane_busy   (lane_busy[k]),
+      .align_valid (align_valid),
+      .ld_ready    (lane_ld_ready[k]),
+      .clock_on    (lane_clock_on[k])
+    );
+
+    mxu_icg u_lane_gate (
+      .clk       (clk),
+      .rst_n     (lane_rst_n[k]),
+      .enable    (lane_clock_on[k]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[k])
+    );
+  end
+
   // LANES
   // The outer lanes are reached through the feedthroughs of the inner lanes,
   // and their own feedthrough outputs are left open.
   // verilator lint_off PINCONNECTEMPTY
   mxu_lane u_lane0 (
-    .clk      (clk),
+    .clk      (lane_clk[0]),
     .rst_n    (lane_rst_n[0]),
     .lane_id  (2'd0),
     .scan_en  (scan_en),
@@ -361,7 +391,7 @@ module mxu_top
   );
 
   mxu_lane u_lane1 (
-    .clk      (clk),
+    .clk      (lane_clk[1]),
     .rst_n    (lane_rst_n[1]),
     .lane_id  (2'd1),
     .scan_en  (scan_en),
@@ -376,7 +406,7 @@ module mxu_top
   );
 
   mxu_lane u_lane2 (
-    .clk      (clk),
+    .clk      (lane_clk[2]),
     .rst_n    (lane_rst_n[2]),
     .lane_id  (2'd2),
     .scan_en  (scan_en),
@@ -391,7 +421,7 @@ module mxu_top
   );
 
   mxu_lane u_lane3 (
-    .clk      (clk),
+    .clk      (lane_clk[3]),
     .rst_n    (lane_rst_n[3]),
     .lane_id  (2'd3),
     .scan_en  (scan_en),
