@@ -475,7 +475,21 @@ if {[info exists ::eco_editing]} {
       lappend locked $inst
     }
   }
+  # A new cell keeps one free site on each side, so that the pins of the
+  # locked cells beside it keep the access that the router found for them.
+  # Without it, a broadcast entry's scan enable had no access point left in
+  # run lane-gate-2 (DRT-1231).
+  set new_cells {}
+  if {[llength $::eco_new_cells]} {
+    set new_cells [get_cells [lmap inst $::eco_new_cells {$inst getName}]]
+  }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -500,7 +514,36 @@ if {[info exists ::eco_editing]} {
       $net setNonDefaultRule NULL
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # PIN ACCESS
+  # The router can stop before its first pass on a pin of an untouched net
+  # that it finds without an access point (DRT-1231). That net's wires are
+  # taken out and the route is run again on the same guides, at most three
+  # times. Routing the level globally again before the retry made the
+  # router start over on most nets (run lane-gate-2: 23,141 violations after
+  # its first pass).
+  # The error carries only its number, so the pin is read from the
+  # router's own output, which still goes to the log.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$eco_block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $inst_name after: $message"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: $inst_name/$pin_name has no access point, route of [$net getName] taken out (attempt $attempt)"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   foreach {net rule} $lifted {
     $net setNonDefaultRule $rule
   }
