@@ -83,6 +83,12 @@ data would need 623 + 555 + 35 ps at SS before any clock-to-output delay,
 which is more than the period, and the 512 load inputs would need hold delay
 for the whole insertion.
 
+The figures below come from run clean-4, before each lane's clock was gated
+at the top. The gate adds a stage to each lane's clock: read from a global
+route after the tree, run lane-gate-2's lanes end about 38 ps later than
+clean-4's, and its balance sets the top's registers about 30 ps later.
+These figures are to be measured again on the routed top with the gates.
+
 We measured the latencies on the routed levels of run clean-4 with the
 project's flat clock check (``make check-clock-tree``: both netlists, the
 lane's parasitics under each lane instance, the functional SDC with its

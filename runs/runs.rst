@@ -299,3 +299,13 @@ views, so those figures are estimates.
      - not routed
      - 59,963 die, 873 balance buffers
      - :doc:`clean-4`
+   * - lane-gate-2 (top with lane clock gates, lane of clean-4)
+     - 8d94053, ECO stage 019ef74
+     - routed; ECO stage rerun
+     - -24.4 at global route (flow's own ``scan_en`` timing)
+     - -974.6 at global route
+     - -8.6 at global route (one shift path)
+     - 0
+     - see record
+     - 59,963 die, 1,166 balance buffers
+     - :doc:`lane-gate-2`

@@ -12,39 +12,38 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run clean-4](runs/pictures/mxu_lane_clean4.png)
 
-![Routed top with the four lanes, run clean-4](runs/pictures/mxu_top_clean4.png)
+![Routed top with the four lanes, run clean-4 (before the lane clock gates)](runs/pictures/mxu_top_clean4.png)
 
 ## Status
 
-In run clean-4 all four sign-off configurations read SIGNOFF PASS.
-mxu_lane-base, mxu_lane-eco and mxu_top-base each pass 29 checks, and
-mxu_top-eco passes 30 with its frozen layout. `runs/signoff.csv` holds the
-rows that their record runs wrote, and `runs/clean-4.rst` is the record. The
-lane was built at commit 32588dd and the top at commit aeac1bc, with the
-ECO stage of commit 2163443, both in scratch clones. No single
-`make signoff` from a clean checkout has built them yet, so the release run
-is still to come.
+Since commit 8d94053 each lane's clock pin is driven by a clock gate at the
+top, open while that lane has work in flight (plan, Lane clock gates). The
+reason is idle power: clean-4's routed top drew 17.6% of its full-load
+standard-cell power while idle, against 15%, and 4.1 mW of that was the
+lanes' clocks. The lane itself is unchanged. Run lane-gate-2
+(`runs/lane-gate-2.rst`) built the top with the gates on clean-4's lane:
+idle power on its global-route netlist reads 10.3%, against 17.1% for
+clean-4 read the same way, and the lanes' trees draw nothing while idle.
+The top's mutants catch 26 of 30 (second revision 27 of 30), coverage
+passes, and the clock watch compares every gated lane with a free-running
+copy on both revisions and fails on eight broken enables.
 
-The design as a whole is not signed off, because two of the project's own
-checks through the hierarchy miss. Flat timing reads setup -7.6 ps at SS on
-`st_data` and hold -6.4 ps at FF from a lane's up bundle into the broadcast
-entries. Idle power is 17.6% of full load against 15%. The other own checks
-pass, among them the clock tree through the hierarchy at 460.9 ps of
-insertion and 84.6 ps of skew (713.3 and 112.6 ps in clean-2).
+The design is not signed off. The figures in the table below come from run
+clean-4, whose top had no lane clock gates, unless a row names lane-gate-2.
+Clean-4 read SIGNOFF PASS on all four configurations (`runs/clean-4.rst`),
+but that top is no longer the design's. Lane-gate-2's top was routed, and
+its ECO stage first stopped on a pin without an access point (DRT-1231);
+commit 019ef74 mends the stage, which was running again when this was
+written, so the top with lane gates has no sign-off result yet. No single
+`make signoff` from a clean checkout has built the design; that release
+run is still to come.
 
-The top's first sign-off read hold -2.2 ps on one scan path and 92 pins
-over the slew limit, all beyond a threshold swap (one SLVT BUFx5 drove the
-scan enable of 86 load-port registers over 33 um at 572 ps). The ECO stage
-now splits such a net among buffers and puts delay cells in front of the
-hold endpoints that remain, then routes only the nets that it touched (13
-cells and 23 nets, clean after four passes). The lane closed in the same
-run once the clock balance read the clock from a global route.
-
-A clock gate on each lane's clock pin brings idle power to 9.5% at the tree
-stage (trial lane-gate-1, `runs/trials/lane-gate-1.diff`). It is not in the
-design, because the top's mutants then catch 25 of 30, one short of the
-limit. One survivor, a shorter hold count of the gate's enable, is correct
-logic that no test can tell apart.
+Two own checks missed on clean-4: flat timing (setup -7.6 ps at SS on
+`st_data`, hold -6.4 ps at FF from a lane's up bundle into the broadcast
+entries) and idle power (17.6%). The hold gap has a cause found in
+lane-gate-2's record: at the top, a trunk buffer drove two lane pins with
+104 ps of slew in the lane's view, where the lane's arcs are about 24 ps
+slower than flat; with the gates each lane pin is driven from 1 um away.
 
 Each figure below names its run; the bench's and mutants' come from the
 latest commit.
@@ -64,11 +63,12 @@ latest commit.
 | static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.73% VDD, 1.66% VSS at the planned bumps; conservative, since each bank counts 7.98 mW against the specification's 3 mW | sign-off, clean-4 |
 | clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 84.6 ps, 460.9 ps | `make check-clock-tree`, clean-4 |
 | flat timing through the hierarchy | 0 ps | setup -7.6 ps at SS (`st_data`), hold -6.4 ps at FF (lane 2 to the broadcast entries), functional mode; shift met | `make check-flat-timing`, clean-4 |
-| idle-to-full standard-cell power | at most 15% | 17.6% (11.93 of 67.59 mW) | `make check-idle-power`, clean-4 |
+| idle-to-full standard-cell power | at most 15% | 17.6% (11.93 of 67.59 mW) without lane clock gates; 10.3% (6.59 of 63.90 mW) with them, on the global-route netlist without the top's wires (clean-4 read that way: 17.1%) | `make check-idle-power`, clean-4 and lane-gate-2 |
 | scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-4 |
 | SLVT share, lane / top / all | at most 35% | 31.1% / 24.1% / 28.9% | `make check-slvt`, clean-4 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
 | mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
+| mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20; second revision 27 of 30, 16 of 20 | sign-off `--only mutants`, lane-gate-2 |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | second revision: coverage and mutants, lane | 90%; 85% of 30, 70% of 20 control | 99.2% lines, 98.9% branches without exclusions; 27 of 30, 18 of 20 | `signoff/mxu_lane-eco.toml --only function` |
 | second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
@@ -78,27 +78,30 @@ latest commit.
 | second revision: flat timing, idle power | 0 ps; at most 15% | setup -7.3 ps, hold -6.3 ps; 17.7% | `make check-flat-timing check-idle-power REV=eco`, clean-4 |
 | power at the workload, top | none | 186.9 mW with four lanes of 39.6 mW | sign-off, clean-4 |
 
-Closed: the sign-off of both levels at both revisions with their records
-(clean-4), the specification and review table, the Murphi models
-(`make model`), the RTL of both levels, the bench with its twelve runs,
-coverage and mutants in CI for both revisions, scan insertion and stitching
-in the flow, the ECO stage (threshold swaps, load splits, hold delay cells
-and the route of the nets that they touch), the gate-level runs of both
-levels, the clock tree through the hierarchy, the project's own checks
-(scan shift, four-state reset, flat timing, clock tree, SLVT share,
-utilisation, idle power), each seen to fail on a bad input, the idle power
+Closed: the specification and review table, the Murphi models
+(`make model`), the RTL of both levels with the lane clock gates, the bench
+with its twelve runs, coverage and mutants in CI for both revisions, the
+clock watch of the lane gates (`make check-lane-clock`, in CI), scan
+insertion and stitching in the flow, the ECO stage (threshold swaps, load
+splits, hold delay cells and the route of the nets that they touch), the
+gate-level runs of both levels, the project's own checks (scan shift,
+four-state reset, flat timing, clock tree, SLVT share, utilisation, idle
+power, lane clock watch), each seen to fail on a bad input, the idle power
 breakdown (`make report-idle-power`), the second revision's sources and
-bench, and the hand-off views target (`make views`).
+bench, and the hand-off views target (`make views`). The sign-off of both
+levels at both revisions on clean-4, before the lane gates, is recorded in
+`runs/clean-4.rst` and `runs/signoff.csv`.
 
-Open, each in `signoff/pending`, are flat timing through the hierarchy and
-idle power, both measured on clean-4. The release run, one `make signoff`
-from a clean checkout, now builds and signs off both revisions but has not
-been run at this commit. `make views` collected the 18 hand-off files of
-each revision from the clean-4 clones. The RTL is frozen at commit 632355c,
-and the one change since, to the lane's assertions, is listed with its
-reason in the plan. The design is about 38% over its planned size (see the
-plan's Sizes section). A stream whose A and B groups collide in one bank
-runs at 73 to 82% of peak (design review R19).
+Open: the sign-off of the top with lane clock gates at both revisions, and
+then the release run, one `make signoff` from a clean checkout, with
+`signoff run --release` on all four configurations. Flat timing through the
+hierarchy and idle power stay in `signoff/pending` with their clean-4
+figures until a routed top with the gates is measured. The RTL is frozen at
+commit 632355c; the two changes since, to the lane's assertions and the
+lane clock gates, are listed with their reasons in the plan (RTL freeze).
+The design is about 38% over its planned size (see the plan's Sizes
+section). A stream whose A and B groups collide in one bank runs at 73 to
+82% of peak (design review R19).
 
 ## Tools
 
@@ -116,6 +119,7 @@ Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
 | `make lane-route`, `make top-route` | a level to GDS; the top reads the routed lane's views |
 | `make eco-src` | the second revision's sources: `rtl/` and `tb/` with every patch in `eco/` applied, in `build/eco-src` |
 | `make lane-eco`, `make top-eco` | the second revision on the routed base levels: the lane's ECO stage (`flow/wrarb_eco.tcl`) with its views, and the base top's GDS merged again around the new lane |
+| `make check-lane-clock` | both revisions' benches with every gated lane compared, cycle by cycle, with a copy of itself on the free-running clock; `check-lane-clock-bad` runs it on eight broken enables |
 | `make check-lane-watch` | both revisions' benches with a watcher on every lane's write arbiter and load port, and the load latency from port register to bank write; `check-lane-watch-bad` runs it on broken arbiters |
 | `make views` | the hand-off views of revision `REV` (`base` by default) in `build/views-REV`: both GDS, the lane's LEF and Liberty at SS, TT and FF, both netlists, SPEF at each corner (one extraction, since the kit has one rules model) and the SDC of each mode; stops on a missing input |
 | `make signoff` | both levels of both revisions from a clean build to GDS, the sign-off command on all four and the project's own checks on each revision (hours, outside CI) |
