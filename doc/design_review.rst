@@ -335,9 +335,13 @@ writeback, on a load line, and on the second revision's withheld lines.
      - The gate adds a stage to each lane's clock. Its delay was not
        measured, and a later lane moves the top's tree root later.
      - medium
-     - Measured at the tree stage of run lane-gate-2: the lanes' latest
-       group at 415.8 ps against 418.6 ps in clean-4, with no root delay
-       added to the top's tree.
+     - Measured in run lane-gate-2. With the placement estimate the trunk
+       read the lanes at 415.8 ps (clean-4: 418.6 ps) and added no root
+       delay; read from a global route after the tree, the lanes end about
+       38 ps later than in clean-4, and the balance set the top's target
+       30 ps later with 1,166 buffers against 910. Insertion and skew
+       through the hierarchy are still to be measured on a clean routed
+       top.
      - own checks ``check-clock-tree`` and ``check-flat-timing``; sign-off
        ``slack``
    * - R33

@@ -120,7 +120,20 @@ The pin's net (``net11183``, 33 scan enables) was not one that the stage
 had touched. A retry that took out that net's wires and routed the level
 globally again before the detailed route started over on most nets (23,141
 violations after the first pass), and was stopped. Commit 019ef74 gives
-each new cell a free site on either side when it is legalised, so that the
-locked cells beside it keep their pin access, and retries on the same
-guides. The stage was running again with that change at the time of this
-record.
+each new cell a free site on either side when it is legalised and retries
+on the same guides. With it the stage stopped twice more on DRT-1231, on
+the same scan enable and then on ``u_store_collect/g_quarter[0]``'s entry
+0 bit 45 (``net11036``), so the padding did not remove the cause. The
+third route ran, but ended with 172 violations after 64 passes (509 after
+the first, 188, 179, then 172 from the fourth on): 107 shorts, most of
+them between the two split nets' new branches (``eco_split_*``) and
+neighbouring signal nets in the spine's north and the aligner, 34
+end-of-line keep-outs, 13 cut spacings, 12 metal spacings and 6
+end-of-line spacings. In clean-4 the same stage routed its splits clean in
+four passes. The database is therefore not clean, and sign-off's DRC
+cannot pass on it.
+
+Next: find why the scan-enable pins of untouched nets lose their access
+(both stops were on ``SE`` pins beside the split scan-enable branches), and
+route the split branches without the shorts; then sign off both tops and
+measure flat timing and idle power on the routed top.

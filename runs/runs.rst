@@ -301,7 +301,7 @@ views, so those figures are estimates.
      - :doc:`clean-4`
    * - lane-gate-2 (top with lane clock gates, lane of clean-4)
      - 8d94053, ECO stage 019ef74
-     - routed; ECO stage rerun
+     - routed; ECO stage left 172 violations
      - -24.4 at global route (flow's own ``scan_en`` timing)
      - -974.6 at global route
      - -8.6 at global route (one shift path)

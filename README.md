@@ -32,9 +32,11 @@ The design is not signed off. The figures in the table below come from run
 clean-4, whose top had no lane clock gates, unless a row names lane-gate-2.
 Clean-4 read SIGNOFF PASS on all four configurations (`runs/clean-4.rst`),
 but that top is no longer the design's. Lane-gate-2's top was routed, and
-its ECO stage first stopped on a pin without an access point (DRT-1231);
-commit 019ef74 mends the stage, which was running again when this was
-written, so the top with lane gates has no sign-off result yet. No single
+its ECO stage stopped three times on scan-enable pins without an access
+point (DRT-1231). Its last route, with the retry of commit 019ef74, ended
+with 172 violations (107 shorts, most on the two split scan-enable
+branches), so the top with lane gates has no clean database and no
+sign-off result yet. No single
 `make signoff` from a clean checkout has built the design; that release
 run is still to come.
 
