@@ -133,6 +133,25 @@ end-of-line spacings. In clean-4 the same stage routed its splits clean in
 four passes. The database is therefore not clean, and sign-off's DRC
 cannot pass on it.
 
+Own checks on that database
+---------------------------
+
+Started on the unclean database just before this record, as far as they had
+run (the routing violations change little of the extraction):
+
+* scan shift: pass, the lane's 4 chains of 805 to 806 flops and the top's
+  28 chains of 68 to 806;
+* four-state reset: pass, 53 control output bits known;
+* flat timing: setup -11.5 ps at SS on ``st_data`` (from
+  ``u_store_collect/read_pointer``), hold -15.8 ps at FF from lane 2's
+  ``u_upreg/b_data`` into the broadcast entries, and hold -1.0 ps at SS;
+  clean-4 read -7.6 ps and -6.4 ps on the same paths. The gates did not
+  close the lane-to-top hold gap: the balance put a BUFx4 between each gate
+  and its lane pin, and the lanes moved against the broadcast entries'
+  gated trees.
+
+The clock tree, idle power and both tops' sign-off were still running.
+
 Next: find why the scan-enable pins of untouched nets lose their access
 (both stops were on ``SE`` pins beside the split scan-enable branches), and
 route the split branches without the shorts; then sign off both tops and

@@ -45,7 +45,9 @@ Two own checks missed on clean-4: flat timing (setup -7.6 ps at SS on
 entries) and idle power (17.6%). The hold gap has a cause found in
 lane-gate-2's record: at the top, a trunk buffer drove two lane pins with
 104 ps of slew in the lane's view, where the lane's arcs are about 24 ps
-slower than flat; with the gates each lane pin is driven from 1 um away.
+slower than flat. The gates did not close it: on lane-gate-2's routed (not
+yet clean) top, flat timing reads setup -11.5 ps on `st_data` and hold
+-15.8 ps at FF on the same lane-to-broadcast paths.
 
 Each figure below names its run; the bench's and mutants' come from the
 latest commit.
