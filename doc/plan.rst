@@ -317,7 +317,12 @@ Clock gates are cloned before the tree, so that each copy serves at most 64
 registers within 40 um (half perimeter) and stands at their centre. The tree
 below a copy is then one or two levels deep. Without the clones, the
 aligner's and the load port's gates each drove 500 registers over about
-100 um, and their registers spread over 100 ps.
+100 um, and their registers spread over 100 ps. At the top, the copies'
+scan enable pins on each net are then grouped the same way, at most 8
+copies to a group, and each group gets a BUFx4 at its centre. Before, every
+copy took the scan enable of the gate that it copies, and in run lane-gate-2
+one BUFx16f drove 37 copies over a 100 um box at 470 ps of slew at global
+route, over the 320 ps limit, which the flow's repair left for the ECO stage.
 
 After the tree, each group (the registers behind a gate, the registers on
 one leaf of the ungated tree, a bank's clock pins, a lane's pin with its
@@ -326,6 +331,9 @@ the latest group is delayed by one buffer a round. A buffer that takes its
 group past the latest is taken out again. Behind a gate whose enable has
 60 ps of setup slack, the buffer goes below the gate, where it stops with
 the clock in idle.
+A lane pin behind its lane gate is delayed ahead of the gate, so
+that the gate, sized for the pin, still drives it alone (run lane-gate-2
+had a BUFx4 between each gate and its pin).
 
 The balance reads the clock from a global route of the whole level. The
 lane keeps one route up to date as buffers come and go, and the top routes

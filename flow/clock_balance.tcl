@@ -332,6 +332,18 @@ proc mxu_balance_clock {clock tolerance rounds} {
           }
         }
       }
+      # A block pin that a clock gate drives alone is delayed ahead of the
+      # gate, which is sized to drive that pin. The block's view reads its
+      # arcs at the slew at its pin, and in run lane-gate-2 the balance had
+      # put a BUFx4 between each lane gate and its lane pin.
+      if {[lindex $key 0] eq "pin" && [info exists ::env(MXU_CTS_SPINE_BLOCK)]
+        && [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(MXU_CTS_SPINE_BLOCK)} {
+        set net [[lindex $loads 0] getNet]
+        set driver [mxu_net_driver $net]
+        if {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]] && [llength [$net getITerms]] == [llength $loads] + 1} {
+          set loads [list [$driver findITerm CLK]]
+        }
+      }
       set cell [expr {[llength $loads] > 1 ? "BUFx12_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
       set pins {}
       foreach load $loads {

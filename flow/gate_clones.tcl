@@ -86,3 +86,47 @@ proc mxu_clone_gates {max_sinks max_span} {
   global_connect
   puts "Clock gates cloned: $gates gates, $clones copies"
 }
+
+# SCAN ENABLE OF THE CLONES
+# Each copy takes its scan enable from the net of the gate it copies, so one
+# net reaches every copy of a gate, and the tree's scan enable nets span the
+# whole load path. In run lane-gate-2 one BUFx16f drove the scan enables of
+# 37 copies over a 100 um box, at 470 ps of slew at global route against the
+# 320 ps limit, which the flow's repair left. The ECO stage then had to split
+# that net on the routed level, and its route did not end clean. So the
+# copies' scan enable pins on each net are grouped by place like the
+# registers above, and each group gets a buffer at its centre.
+proc mxu_split_gate_scan {max_sinks max_span cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend nets [$net getName] [list $iterm [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  set buffers 0
+  set split 0
+  dict for {name loads} $nets {
+    set parts [mxu_gate_parts $loads $max_sinks [expr {double($max_span)}]]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    incr split
+    foreach part $parts {
+      set pins [lmap load $part {get_pins [[[lindex $load 0] getInst] getName]/SE}]
+      set x [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      incr buffers
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkse_$buffers -net_name clkse_$buffers -location [list $x $y]
+    }
+  }
+  puts "Clock gate scan enables: $split nets split behind $buffers buffers"
+}

@@ -24,6 +24,9 @@ if {[info exists ::env(MXU_CTS_GATE_MASTER)]} {
 if {[info exists ::env(MXU_CTS_GATE_SINKS)]} {
   source $::env(MXU_CTS_GATE_CLONES)
   mxu_clone_gates $::env(MXU_CTS_GATE_SINKS) $::env(MXU_CTS_GATE_SPAN)
+  if {[info exists ::env(MXU_CTS_GATE_SE_CELL)]} {
+    mxu_split_gate_scan $::env(MXU_CTS_GATE_SE_SINKS) $::env(MXU_CTS_GATE_SPAN) $::env(MXU_CTS_GATE_SE_CELL)
+  }
 }
 
 # MACRO CLOCK PINS

@@ -43,6 +43,11 @@ export MXU_CTS_TRUNK = $(MXU_FLOW)/mxu_top/clock_trunk.tcl
 export MXU_CTS_TRUNK_CELL = BUFx12_ASAP7_75t_SL
 export MXU_CTS_TRUNK_STEP = 60
 export MXU_CTS_LANE_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
+
+# The copies of a clock gate take their scan enable through a buffer for
+# each group of copies (flow/gate_clones.tcl).
+export MXU_CTS_GATE_SE_CELL = BUFx4_ASAP7_75t_L
+export MXU_CTS_GATE_SE_SINKS = 8
 export MXU_CTS_STEPS = $(MXU_FLOW)/mxu_top/clock_spine.tcl $(MXU_FLOW)/mxu_top/clock_gates.tcl
 
 # The top's balance routes the level again in full for each estimate: the
