@@ -357,7 +357,13 @@ the 595 ps limit for extraction and the rest of the route. Inside the lane
 the registers and banks spread over 35 ps at sign-off (clean-4), against
 100 ps of skew through the hierarchy. The top balances
 to the latency of the lane's slow view, which is written from the routed
-lane, one corner a session, from an SDC without the driving cell.
+lane, one corner a session, from an SDC without the driving cell and
+without the ports' loads. With the loads, the clock pin's view counted the
+inputs' 10 fF into its arcs, and in run lane-gate-2 the fast view gave lane
+2's up bundle 13 ps more than the lane's own path. The view gives each
+output the latest path of its bits, so the top's SDC gives the lane's arcs
+an early derate of 0.94 for hold (flat timing of the same output read 6%
+under the view's arc at nominal delay).
 
 The tree is built from BUFx12 SLVT, the gates are the SLVT flavor of the
 RTL's cell, and the clock wires are estimated on M5. The history of the

@@ -14,12 +14,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # LOADS AND DRIVERS
-set_load 10 [all_outputs]
-set_load 10 [all_inputs]
-
-# Left out while timing views are written, since write_timing_model would
-# add the driver to every arc.
+# Left out while timing views are written. write_timing_model would add the
+# driver to every arc, and it counted the inputs' load into the clock pin:
+# in run lane-gate-2 the fast view then gave lane 2's up bundle 11 ps more
+# than the lane's own path, and the top read its hold too well.
 if {![info exists timing_view]} {
+  set_load 10 [all_outputs]
+  set_load 10 [all_inputs]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 

@@ -14,6 +14,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# The lane's view gives each output the latest path of its bits, and hold
+# at the top reads the earliest. In run lane-gate-2, lane 2's up bundle
+# bit 143 took 202.9 ps from the lane's clock pin in flat timing at the
+# fast corner, 6% under the view's arc at nominal delay, so the lane's arcs
+# take an early derate of 0.94. Flat timing has no lane cell.
+set lane_cells [get_lib_cells -quiet */mxu_lane]
+if {[llength $lane_cells]} {
+  set_timing_derate -early 0.94 -cell_delay $lane_cells
+}
+
 # SCAN ENABLE
 # Held low in functional mode at sign-off. The flow leaves it free, so that
 # the shift paths also get their hold repair.
@@ -54,6 +64,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_side [at_mean_arrival ring_clk]
 
+# The flow times the clk side's outputs 20 ps tighter. Flat timing counts
+# the budgets from the mean of all the block's registers, lanes included,
+# which run lane-gate-2 put 18 ps ahead of the top's own registers that
+# sign-off counts from, and its store data then missed by 11.5 ps at SS.
+set output_margin [expr {[info exists SIGNOFF_MODE] ? 0 : 20}]
+
 # Resets
 # They have no outside timing. The zero delay only starts the paths that
 # the set_max_delay above bounds.
@@ -63,21 +79,21 @@ set_input_delay {*}$ring_side -max 0 [get_ports ring_rst_n]
 # Dispatch and completion
 set_input_delay {*}$outside -max 500 [get_ports {disp_valid disp_uop[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_uop[*]}]
-set_output_delay {*}$outside -max 500 [get_ports disp_ready]
+set_output_delay {*}$outside -max [expr {500 + $output_margin}] [get_ports disp_ready]
 set_output_delay {*}$outside -min 0 [get_ports disp_ready]
 set_input_delay {*}$outside -max 450 [get_ports cmpl_ready]
 set_input_delay {*}$outside -min 0 [get_ports cmpl_ready]
-set_output_delay {*}$outside -max 450 [get_ports {cmpl_valid cmpl_data[*]}]
+set_output_delay {*}$outside -max [expr {450 + $output_margin}] [get_ports {cmpl_valid cmpl_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cmpl_valid cmpl_data[*]}]
 
 # Load and store
 set_input_delay {*}$outside -max 610 [get_ports {ld_valid ld_tag[*] ld_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_tag[*] ld_data[*]}]
-set_output_delay {*}$outside -max 610 [get_ports ld_ready]
+set_output_delay {*}$outside -max [expr {610 + $output_margin}] [get_ports ld_ready]
 set_output_delay {*}$outside -min 0 [get_ports ld_ready]
 set_input_delay {*}$outside -max 555 [get_ports st_ready]
 set_input_delay {*}$outside -min 0 [get_ports st_ready]
-set_output_delay {*}$outside -max 555 [get_ports {st_valid st_data[*]}]
+set_output_delay {*}$outside -max [expr {555 + $output_margin}] [get_ports {st_valid st_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {st_valid st_data[*]}]
 
 # Ring

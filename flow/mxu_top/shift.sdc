@@ -14,6 +14,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# The lane's view gives each output the latest path of its bits, and hold
+# at the top reads the earliest. In run lane-gate-2, lane 2's up bundle
+# bit 143 took 202.9 ps from the lane's clock pin in flat timing at the
+# fast corner, 6% under the view's arc at nominal delay, so the lane's arcs
+# take an early derate of 0.94. Flat timing has no lane cell.
+set lane_cells [get_lib_cells -quiet */mxu_lane]
+if {[llength $lane_cells]} {
+  set_timing_derate -early 0.94 -cell_delay $lane_cells
+}
+
 # LOADS AND DRIVERS
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]
