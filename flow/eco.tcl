@@ -524,6 +524,7 @@ if {[info exists ::eco_editing]} {
   # The error carries only its number, so the pin is read from the
   # router's own output, which still goes to the log.
   for {set attempt 1} {1} {incr attempt} {
+    file delete $::env(REPORTS_DIR)/5_3_eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -544,6 +545,58 @@ if {[info exists ::eco_editing]} {
       odb::dbWire_destroy $wire
     }
   }
+
+  # LEFT VIOLATIONS
+  # A net whose route was taken out runs again among routed neighbours that
+  # the router keeps, and it can end in shorts with them: run lane-gate-2
+  # kept 16 violations through all passes. Every signal net that the
+  # route's report names is then taken out too and routed again on the same
+  # guides, at most twice, with fewer passes than the first route.
+  for {set round 1} {$round <= 2} {incr round} {
+    set report ""
+    if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]} {
+      set stream [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+      set report [read $stream]
+      close $stream
+    }
+    set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+    set taken {}
+    foreach name $names {
+      # The report escapes a slash inside a name, the database does not.
+      set name [string range $name 4 end]
+      set net [$eco_block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$eco_block findNet [string map {\\/ /} $name]]
+      }
+      if {$net eq "NULL"} {
+        set net [$eco_block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name of the route's report"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend taken [$net getName]
+      }
+    }
+    if {![llength $taken]} {
+      break
+    }
+    puts "eco: route left violations, [llength $taken] nets taken out and routed again (round $round)"
+    file delete $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 24 -verbose 1
+  }
+  set left 0
+  if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]} {
+    set stream [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+    set left [regexp -all {violation type:} [read $stream]]
+    close $stream
+  }
+  puts "eco: route ends with $left violations"
   foreach {net rule} $lifted {
     $net setNonDefaultRule $rule
   }
