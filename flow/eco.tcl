@@ -23,6 +23,14 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(MXU_SDC)
 set_propagated_clock [all_clocks]
+
+# The flow's SDC leaves scan_en free, so that shift paths get their hold
+# repair, and so times it at the functional clock. Sign-off holds it at 0
+# in the functional mode and times it at 10 ns in shift. Its setup paths are
+# therefore left out here: in run lane-gate-2 they took the stage's first
+# swaps (-94.4 ps on the load port's scan enables) while a functional path
+# to a gate's enable stayed 9.4 ps short at sign-off.
+set_false_path -setup -from [get_ports scan_en]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }
