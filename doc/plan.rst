@@ -514,8 +514,9 @@ A Python reference model covers the micro-op stream, the register file, the
 accumulators, the stores and the completions. The self-checking testbench
 drives the top's ports as the interface note states and checks every store
 beat and completion against its own copy of the architectural state. Its
-sustained workload prints ``FIGURE mac_throughput_pct``. The ordering rules of
-the load return path and the scoreboard are model-checked in Murphi.
+sustained workload prints ``FIGURE mac_throughput_pct`` and fails below the
+specification's 85%. The ordering rules of the load return path and the
+scoreboard are model-checked in Murphi.
 
 The sign-off bench sees only the ports, so the lane clock gates are checked
 by ``make check-lane-clock``. It runs the whole bench of each revision
@@ -589,13 +590,67 @@ top catches 27 of 30 and 16 of 20. Two survivors are new:
   Without it the lane's ``ld_ready``, which its reset sets low, stays low
   after the reset until the lane's first command or load line opens the
   gate, about 63 cycles later in ``test=hazards``. The first load then
-  waits one cycle more in the align register, and no data changes, so the
-  sign-off bench cannot see it. The clock watch's ``no_ready`` case fails
-  on it (a low ``ld_ready`` at a stopped edge, and the up bundle apart from
-  the free-running copy).
+  waits one cycle more in the align register, and no data changes. The
+  clock watch's ``no_ready`` case fails on it (a low ``ld_ready`` at a
+  stopped edge, and the up bundle apart from the free-running copy), and
+  the sign-off bench now sees it through the chained bound after a reset
+  (below).
 - Lane 2's cursor term held at 1 (control logic, both revisions), which
   only keeps that lane's clock running. The clock watch's idle rule fails on
   it, as on the enable held on (``always_on``).
+
+A later CI run of the top drew the same expressions at the base and caught
+25 of 30, one short of the bar, and 18 of 20 in control logic. We added
+three checks to the sign-off bench, each written from the interface note:
+
+- ``test=workload`` fails when the sustained rate is below the
+  specification's 85% of peak. Bit 2 of the sequencer's count of B reads in
+  flight inverted in its next value makes the count drift by four and
+  eight, so the B cursor stops at counts where nothing limits it, and the
+  workload falls to 83.4%. Over-issue cannot be shown, because the lane
+  credits already keep at most 8 B reads in flight. With the limit taken
+  out of a copy of the RTL, no run of the bench has more than 8.
+- ``test=hazards`` runs 128 trials of a load into a register whose reads
+  are still queued in the lanes (reads before a load). Four short
+  operations write lines in banks 0 and 1 and take turns in the two
+  accumulator buffers, and load lines in the same banks delay their
+  writebacks, so a fifth operation that reads v waits in the lanes while
+  the lines of a younger load into v arrive. The fifth result must be
+  computed from the old v. Illegal micro-ops and random lengths move the
+  fifth operation through every queue entry and command number. It
+  catches bit 0 of entry 4's last command number held at 1, and bit 2 of
+  entry 1's number written with its select inverted (control logic), in
+  both revisions. Each lets the entry's reads count as done while its last
+  command still waits in the lanes.
+- ``test=resets`` repeats the chained bound after a ``clk`` reset alone,
+  with line 0 of v12 both operands and the first line to enter the block,
+  and the operation taken 0 to 7 cycles before it. The block takes exactly
+  20 edges, as in the chained trial on the B operand. With lane 2's
+  ``ld_ready`` term held at 0, the line waits in the align register until
+  the lane's clock starts, and the completion comes 22 to 24 edges after it.
+
+The same run also sends reads and writes to the ring node while ``rst_n`` is
+held low past its minimum, and each must be refused in its own slot with
+error code 1. No mutant of the draw reaches it. It fails on a copy of the
+node whose ``clk`` reset copy is tied to 0, and on one that answers busy in
+place of code 1.
+
+With these checks the base top catches 29 of 30 and 19 of 20 (``signoff
+run`` with ``--only design,bench,coverage,mutants``). The align register's
+hold term held at 0 was set aside by rule there. Where the command's
+analysis does not finish, as in the CI run, it counts as a survivor and the
+draw catches 28 of 30. Three survivors cannot be shown at the ports:
+
+- The align register's hold term held at 0. In the base revision every
+  lane's ``ld_ready`` copy is high whenever a line is in the align register,
+  so the register never holds a line. The second revision's bench reaches
+  it.
+- The ring side's copy of the ``clk`` reset state held at 0 in the answer's
+  refusal term alone, since the slot decode reads the copy directly. It
+  changes only the answer to an access taken before ``rst_n`` fell and
+  answered after the copy rose, which then carries its result instead of
+  error code 1. The interface note allows either.
+- Lane 2's cursor term held at 1, as above.
 
 RTL freeze
 ----------
@@ -834,5 +889,6 @@ later than the earliest chained read. Where it holds the read for another
 line of the register, the read only comes later. Neither changes data, and
 the bench checks no read's timing. The others are the b queue's clock gate
 under reset (Mutant survivors), and at the top the ring's copy of the ``clk``
-reset state and two mutants of the sequencer's last-command count, which this
-work did not study.
+reset state and two mutants of the sequencer's last-command count. The reads
+before a load case now catches those two (Mutant survivors), and the second
+revision's top catches 29 of 30 and 17 of 20 with the same command.

@@ -91,12 +91,63 @@ module mxu_tb_ordering;
     bench::release_all();
     bench::wait_idle();
 
+    // reads still queued in the lanes when a load of their register comes
+    for (int v = 27; v < 32; v += 2)
+      void'(bench::load(v));
+    for (int trial = 0; trial < 128; trial++)
+      reads_before_load(trial);
+    bench::wait_idle();
+
     // each kind of work alone after the lanes' clocks have stopped, and
     // again after 1 to 6 idle cycles
     work_after_idle(40);
     for (int gap = 6; gap > 0; gap--)
       work_after_idle(gap);
     bench::store_all();
+  endtask
+
+  // READS BEFORE A LOAD
+  // Four short operations write lines 0 and 2 of v16 and v20, all in banks
+  // 0 and 1, and take turns in the two accumulator buffers. A fifth reads v
+  // and waits in the lanes behind them, a sixth follows, and then a load
+  // into v whose lines come at once. Two more loads then send their lines in
+  // banks 0 and 1 first, which delays the writebacks. The lines of v must
+  // wait in the return buffer until every lane has read v, as the fifth
+  // result shows. Illegal micro-ops and random lengths move the fifth
+  // operation through every queue entry and command number.
+  task automatic reads_before_load(input int trial);
+    int        v;
+    int        registers [2];
+    bit [63:0] late;
+    v = 27 + 2 * (trial % 2);
+    registers = '{22, 24};
+    for (int i = 0; i < trial % 4; i++)
+      void'(bench::illegal(0));
+    for (int i = 0; i < 4; i++)
+      void'(bench::mma(16 + 4 * (i % 2), 1, 3, i % 4, 2 * (i / 2), 1'b0, bench::below(2)));
+    void'(bench::mma(18, v, 31, bench::below(4), bench::below(8), 1'b0, 0));
+    void'(bench::mma(17, 1, 3, bench::below(4), bench::below(8), 1'b0, bench::below(2)));
+    void'(bench::load(v));
+    late = '0;
+    foreach (registers[i]) begin
+      bit [5:0] base;
+      base = bench::tail_after_queued();
+      for (int line = 0; line < 8; line++)
+        if ((2 * line + registers[i]) % 4 != 0)
+          late[6'(base + 6'(line))] = 1;
+      bench::hold_next(ALIGNED_LINES);
+      void'(bench::load(registers[i]));
+    end
+    bench::wait_dispatched();
+    interleave = 1;
+    bench::wait_cycles(trial / 4 % 3);
+    held = late;
+    bench::wait_cycles(20);
+    bench::release_all();
+    bench::wait_idle();
+    interleave = 0;
+    void'(bench::store(18));
+    bench::wait_idle();
   endtask
 
   // WORK AFTER IDLE

@@ -6,6 +6,8 @@ module mxu_tb_resets;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam bit [8:0] ALIGNED_LINES = 9'h0FF;
+
   // TRAFFIC
   // Loads, matrix operations and stores in flight, with beats and
   // completions held in the block when hold is set.
@@ -135,6 +137,50 @@ module mxu_tb_resets;
     bench::ring_write(REG_CONTROL, 32'h0);
   endtask
 
+  // REQUESTS WHILE CLK IS IN RESET
+  // rst_n stays low well past its minimum, and reads and writes sent once
+  // the node must see the reset are each refused in their own slot with
+  // error code 1.
+  task automatic ring_in_clk_reset();
+    realtime   fell;
+    bit [47:0] answer;
+    bench::enter_rst(0, fell);
+    bench::wait_ring_cycles(6);
+    for (int i = 0; i < 6; i++) begin
+      bit [3:0] addr;
+      addr = 4'(bench::below(8));
+      bench::ring_once(i % 2 == 1 ? RING_WRITE : RING_READ, addr, 32'(bench::rand32()), answer);
+      if (answer != ring_packet(RING_ERROR, 6'd0, ring_txn, addr, ERROR_IN_RESET))
+        bench::fail($sformatf("ring request %0d to register %0d with clk in reset answered %012h", i, addr, answer));
+    end
+    bench::leave_rst(0, fell, bench::rst_min_ns());
+    bench::wait_ring_cycles(8);
+    bench::ring_expect(REG_ID, ID_VALUE, "ID after requests in clk reset");
+  endtask
+
+  // CHAINED STEP AFTER RESET
+  // After a clk reset alone, a single-step operation reads line 0 of v12 as
+  // both A and B, and that line is the first to enter the block. The
+  // operation is taken gap cycles before the line, so with a small gap the
+  // lanes are still idle when the line arrives. The completion must be taken
+  // within 20 edges of the line's transfer.
+  task automatic chained_after_reset(input int gap);
+    bit [7:0] id;
+    bit [5:0] tag;
+    bench::pulse_rst(bench::rst_min_ns());
+    tag = bench::tail_after_queued();
+    bench::hold_next(ALIGNED_LINES);
+    void'(bench::load(12));
+    id = bench::mma(20, 12, 12, 0, bench::below(8), 1'b0, 0);
+    bench::wait_dispatched();
+    bench::wait_cycles(gap);
+    bench::release_all();
+    bench::wait_idle();
+    $display("chained after reset: gap %0d, completion %0d cycles after the line", gap, cmpl_cycle[id] - line_cycle[tag]);
+    if (cmpl_cycle[id] - line_cycle[tag] > 20)
+      bench::fail($sformatf("chained step after reset completed %0d cycles after its operand line", cmpl_cycle[id] - line_cycle[tag]));
+  endtask
+
   task automatic run_resets();
     // clk reset alone, in mid-traffic, with beats and completions held
     ring_background_pct = 30;
@@ -156,6 +202,13 @@ module mxu_tb_resets;
     for (int delay = 0; delay < 12; delay++)
       rst_in_access(delay, delay % 2 == 1);
     ring_background_pct = 0;
+
+    // requests for the node while clk is held in reset
+    ring_in_clk_reset();
+
+    // the first line after a reset feeds a chained step
+    for (int gap = 0; gap < 8; gap++)
+      chained_after_reset(gap);
     check_registers();
   endtask
 

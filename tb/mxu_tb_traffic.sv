@@ -52,6 +52,8 @@ module mxu_tb_traffic;
     busy_end = mma_cmpl_ns[WORK_OPS - 1];
     $display("FIGURE mac_throughput_pct %0.1f", percent);
     $display("workload: %0d steps in %0d cycles", steps, cycles);
+    if (percent < 85.0)
+      bench::fail($sformatf("sustained rate %0.1f%% of peak, below the specification's 85%%", percent));
 
     for (int v = 8; v < 16; v++)
       void'(bench::store(v));
