@@ -150,9 +150,91 @@ run (the routing violations change little of the extraction):
   and its lane pin, and the lanes moved against the broadcast entries'
   gated trees.
 
-The clock tree, idle power and both tops' sign-off were still running.
+The clock tree, idle power and both tops' sign-off were still running when
+that session ended, and were stopped with it.
 
-Next: find why the scan-enable pins of untouched nets lose their access
-(both stops were on ``SE`` pins beside the split scan-enable branches), and
-route the split branches without the shorts; then sign off both tops and
-measure flat timing and idle power on the routed top.
+ECO stage without the splits
+----------------------------
+
+To measure the gated top on a routed database, we ran the ECO stage of
+commit 019ef74 again on the same detailed route, with
+``MXU_ECO_SPLIT_CELL`` unset (a scratch wrapper around the stage, not a
+committed setting), then the final stages and the GDS. It kept the same 150
+setup, 6 slew and 3 hold swaps and put in the same 15 delay cells. The
+route stopped on DRT-1231 on the same two scan-enable pins as before, and
+its third run ended with 16 violations from its second pass to its
+64th: 7 shorts, 4 cut spacings, 3 end-of-line keep-outs, one metal and one
+end-of-line spacing. Five of them are on ``net11183``, the scan enable whose
+route the retry had taken out, against the broadcast entries' clock nets,
+and the others between untouched signal nets nearby. The splits were
+therefore not the cause. Commit 019ef74's retry routes a taken-out net
+among neighbours that the router keeps fixed.
+
+Sign-off and own checks of that database
+----------------------------------------
+
+``signoff run signoff/mxu_top.toml`` (5 jobs): SIGNOFF FAIL, 25 passed;
+failed mutants, slack, clocks, electrical and levels:
+
+* drc: pass (3 of 3), although the router's own check left 16; lvs, equiv,
+  rtl, gatesim, routing, power and ir pass;
+* slack: setup -9.4 ps at SS, ``u_load_path/port_tag[0]`` to the enable of
+  ``u_load_path/u_buffer_gate/u_cell_1``, 2 of 18,961 endpoints;
+* clocks: one register clock pin at 187.3 ps of slew at TT,
+  ``u_load_path/u_aligner/align_data[158]``, against 60 ps;
+* electrical: 42 pins over the 320 ps slew limit at SS, all on the scan
+  enable of the aligner's gate copies, worst 573.1 ps (the net that the
+  splits were to serve);
+* mutants: 25 of 30 caught in all modules, as in CI (see the plan, Mutant
+  survivors);
+* levels: the lane's report predates the top's RTL changes.
+
+Own checks on the same database (``make check-...`` in the clone):
+
+======================  =======  ==========================================
+check                   result   figure
+======================  =======  ==========================================
+idle power              pass     11.2% (7.586 of 67.993 mW), limit 15%
+clock tree              pass     insertion 492.6 ps, skew 84.7 ps
+flat timing             fail     setup -10.3 ps SS (``st_data``), hold
+                                 -1.1 ps SS, hold -15.7 ps FF (lane 2 to
+                                 the broadcast entries)
+scan shift              pass     4 lane chains, 28 top chains
+four-state reset        pass     53 control output bits known
+SLVT share              pass     29.5% (limit 35%)
+utilisation             pass     lane 51.5%, top 34.2%
+======================  =======  ==========================================
+
+Idle power breakdown (``make report-idle-power``): of the 7.586 mW idle,
+the top's ungated tree draws 2.037 mW, its 334 balance buffers 2.033 mW and
+the tree builder's 67 delay buffers 0.715 mW, together 63%; the buffers on
+the data inputs 0.954 mW (``ld_data`` 0.866 mW) and leakage 1.086 mW. The
+lanes' trees, gates and registers draw nothing while idle.
+
+Lane views against flat timing, again
+-------------------------------------
+
+With each lane pin driven from beside it, the gap stayed (hold +7.8 ps in
+the top's view, -15.8 ps flat, on lane 2's ``up_out[143]`` into broadcast
+entry 6 bit 13), so its cause lies in the view itself. We timed the lane
+alone at FF (OpenSTA, the lane's functional SDC as the view session reads
+it) and wrote its view again:
+
+* The view's arc from ``clk`` to ``up_out[143]`` is 226.3 ps at 5.76 fF.
+  Written without the SDC's 10 fF on every input, it is 213.3 ps, and the
+  clock pin's capacitance falls from 24.3 to 14.3 fF. The loads do not act
+  through the arc's own output load.
+* The lane's own path of that bit is 212.4 ps at its earliest and 219.2 ps
+  at its latest at nominal delay; flat, inside the top with the 5% early
+  derate, 202.9 ps from the lane pin. The view
+  gives one arc, the latest.
+* The view's arcs do not change with the lane SDC's derates.
+
+Timed at the top with the new view, the path's hold reads -9.4 ps, and
+-11.6 ps with an early derate of 0.94 on the lane's arcs, against -15.8 ps
+flat. The rest, about 4 ps, comes from the lane pin's capacitance, which
+counts the lane's own clock wire.
+
+Next: the top with the gate copies' scan enables buffered at the tree, the
+lane gate delayed ahead of the gate, the new views and derate, and an ECO
+route that also takes up the nets left in violation (run lane-gate-3).

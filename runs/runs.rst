@@ -309,3 +309,13 @@ views, so those figures are estimates.
      - see record
      - 59,963 die, 1,166 balance buffers
      - :doc:`lane-gate-2`
+   * - lane-gate-2, ECO stage without splits (sign-off)
+     - 8d94053, ECO stage 019ef74 with splits off
+     - GDS; router left 16 violations; SIGNOFF FAIL, 25 passed
+     - -9.4 (gate enable, 2 endpoints)
+     - -11.8
+     - met at sign-off; flat -15.7
+     - 0
+     - sign-off pass
+     - 59,963 die; idle power 11.2%
+     - :doc:`lane-gate-2`
