@@ -12,42 +12,46 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run clean-4](runs/pictures/mxu_lane_clean4.png)
 
-![Routed top with the four lanes, run clean-4 (before the lane clock gates)](runs/pictures/mxu_top_clean4.png)
+![Routed top with the four lanes and the lane clock gates, run lane-gate-2](runs/pictures/mxu_top_lane_gate2.png)
 
 ## Status
 
+The design is not signed off, and no single `make signoff` from a clean
+checkout has built it yet; that release run is still to come.
+
 Since commit 8d94053 each lane's clock pin is driven by a clock gate at the
-top, open while that lane has work in flight (plan, Lane clock gates). The
-reason is idle power: clean-4's routed top drew 17.6% of its full-load
-standard-cell power while idle, against 15%, and 4.1 mW of that was the
-lanes' clocks. The lane itself is unchanged. Run lane-gate-2
-(`runs/lane-gate-2.rst`) built the top with the gates on clean-4's lane:
-idle power on its global-route netlist reads 10.3%, against 17.1% for
-clean-4 read the same way, and the lanes' trees draw nothing while idle.
-The top's mutants catch 26 of 30 (second revision 27 of 30), coverage
-passes, and the clock watch compares every gated lane with a free-running
-copy on both revisions and fails on eight broken enables.
+top, open while that lane has work in flight (plan, Lane clock gates), for
+idle power. Run lane-gate-2 (`runs/lane-gate-2.rst`) built that top on
+clean-4's unchanged lane and routed it. After its ECO stage, run without
+load splits, the routed top reads 11.2% idle over full load (limit 15%),
+clock insertion 492.6 ps and skew 84.7 ps through the hierarchy, and passes
+scan shift, four-state reset, SLVT share and utilisation. Its sign-off
+fails: SIGNOFF FAIL, 25 passed, failed on mutants (since fixed in the
+bench), slack (a gate enable 9.4 ps short at SS), clocks (one register
+clock pin at 187 ps of slew at TT), electrical (the aligner's gate copies'
+scan enable at up to 573 ps of slew) and levels (the lane's report predates
+the top's RTL). Its router left 16 violations that sign-off's DRC and LVS
+pass. Flat timing fails there: setup -10.3 ps at SS on `st_data`, hold
+-15.7 ps at FF from lane 2's up bundle into the broadcast entries.
 
-The design is not signed off. The figures in the table below come from run
-clean-4, whose top had no lane clock gates, unless a row names lane-gate-2.
-Clean-4 read SIGNOFF PASS on all four configurations (`runs/clean-4.rst`),
-but that top is no longer the design's. Lane-gate-2's top was routed, and
-its ECO stage stopped three times on scan-enable pins without an access
-point (DRT-1231). Its last route, with the retry of commit 019ef74, ended
-with 172 violations (107 shorts, most on the two split scan-enable
-branches), so the top with lane gates has no clean database and no
-sign-off result yet. No single
-`make signoff` from a clean checkout has built the design; that release
-run is still to come.
+The causes found in that run are fixed in the flow, at commits ccafd88 to
+11e5aef: the gate copies take their scan enable through a buffer for each
+group of eight; a lane pin behind its gate is delayed ahead of the gate;
+the lane's views are written without the SDC's port loads, which had
+slowed the clock pin's arcs by 13 ps, and the top derates the lane's arcs
+early by 0.94 for hold, since a view arc is the latest path of its bit; the
+flow times the top's clk outputs 20 ps tighter, as flat timing counts the
+budgets from a reference 18 ps earlier; the ECO stage leaves out scan_en's
+setup paths and routes again the nets that its route leaves in violation.
+Run lane-gate-3 with those changes is under way in a scratch clone: its
+global route has no overflow, setup met with the 20 ps output margin, and
+hold -4.1 ps on one shift path, left for the ECO stage. It has no routed
+result in this commit.
 
-Two own checks missed on clean-4: flat timing (setup -7.6 ps at SS on
-`st_data`, hold -6.4 ps at FF from a lane's up bundle into the broadcast
-entries) and idle power (17.6%). The hold gap has a cause found in
-lane-gate-2's record: at the top, a trunk buffer drove two lane pins with
-104 ps of slew in the lane's view, where the lane's arcs are about 24 ps
-slower than flat. The gates did not close it: on lane-gate-2's routed (not
-yet clean) top, flat timing reads setup -11.5 ps on `st_data` and hold
--15.8 ps at FF on the same lane-to-broadcast paths.
+The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
+the base top (28 of 30 where the command's analysis does not set one
+aside, as in the CI run that failed at 25), and 29 of 30 and 17 of 20 in
+the second revision.
 
 Each figure below names its run; the bench's and mutants' come from the
 latest commit.
@@ -55,24 +59,24 @@ latest commit.
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
-| chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 met (15 to 16) | bench `test=reorder` |
+| chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met (15, 16 and 20 in the bench's cases, 20 after a reset) | bench `test=reorder`, `test=resets` |
 | lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF | sign-off, clean-4 |
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-4 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | met; worst clock pin 36.5 ps | sign-off, clean-4 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | sign-off, clean-4 |
-| top setup / hold | 0 ps, SS / FF, both modes | setup +5.1 ps; hold +6.2 ps at FF; SIGNOFF PASS, 29 passed | sign-off, clean-4 |
-| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, clean-4 |
-| top slew and load | Liberty's limits, 320 ps | met | sign-off, clean-4 |
+| top setup / hold | 0 ps, SS / FF, both modes | with lane gates: setup -9.4 ps at SS (a gate enable, 2 endpoints), hold met; SIGNOFF FAIL, 25 passed. Without them: setup +5.1 ps, hold +6.2 ps, SIGNOFF PASS | sign-off, lane-gate-2 and clean-4 |
+| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-2 and clean-4 |
+| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | with lane gates: 42 pins over at SS, the aligner's gate copies' scan enables, up to 573.1 ps; one clock pin at 187.3 ps. Without them: met | sign-off, lane-gate-2 and clean-4 |
 | top port skew | 55.6 ps | met | sign-off, clean-4 |
 | static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.73% VDD, 1.66% VSS at the planned bumps; conservative, since each bank counts 7.98 mW against the specification's 3 mW | sign-off, clean-4 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 84.6 ps, 460.9 ps | `make check-clock-tree`, clean-4 |
-| flat timing through the hierarchy | 0 ps | setup -7.6 ps at SS (`st_data`), hold -6.4 ps at FF (lane 2 to the broadcast entries), functional mode; shift met | `make check-flat-timing`, clean-4 |
-| idle-to-full standard-cell power | at most 15% | 17.6% (11.93 of 67.59 mW) without lane clock gates; 10.3% (6.59 of 63.90 mW) with them, on the global-route netlist without the top's wires (clean-4 read that way: 17.1%) | `make check-idle-power`, clean-4 and lane-gate-2 |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, clean-4 |
-| SLVT share, lane / top / all | at most 35% | 31.1% / 24.1% / 28.9% | `make check-slvt`, clean-4 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 84.7 ps, 492.6 ps with lane gates; 84.6 ps, 460.9 ps without | `make check-clock-tree`, lane-gate-2 and clean-4 |
+| flat timing through the hierarchy | 0 ps | with lane gates: setup -10.3 ps at SS (`st_data`), hold -15.7 ps at FF (lane 2 to the broadcast entries), functional mode; shift met. Without them: -7.6 ps and -6.4 ps | `make check-flat-timing`, lane-gate-2 and clean-4 |
+| idle-to-full standard-cell power | at most 15% | 11.2% (7.586 of 67.993 mW) on the routed top with lane clock gates; 17.6% without them | `make check-idle-power`, lane-gate-2 and clean-4 |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-2 |
+| SLVT share, lane / top / all | at most 35% | 31.1% / 26.1% / 29.5% | `make check-slvt`, lane-gate-2 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
 | mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
-| mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20; second revision 27 of 30, 16 of 20 | sign-off `--only mutants`, lane-gate-2 |
+| mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 29 of 30 (28 where the align register's hold term is not set aside), 19 of 20; second revision 29 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` with the current bench |
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | second revision: coverage and mutants, lane | 90%; 85% of 30, 70% of 20 control | 99.2% lines, 98.9% branches without exclusions; 27 of 30, 18 of 20 | `signoff/mxu_lane-eco.toml --only function` |
 | second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
@@ -86,8 +90,8 @@ Closed: the specification and review table, the Murphi models
 (`make model`), the RTL of both levels with the lane clock gates, the bench
 with its twelve runs, coverage and mutants in CI for both revisions, the
 clock watch of the lane gates (`make check-lane-clock`, in CI), scan
-insertion and stitching in the flow, the ECO stage (threshold swaps, load
-splits, hold delay cells and the route of the nets that they touch), the
+insertion and stitching in the flow, the ECO stage's edits (threshold
+swaps, load splits and hold delay cells; its route is open, below), the
 gate-level runs of both levels, the project's own checks (scan shift,
 four-state reset, flat timing, clock tree, SLVT share, utilisation, idle
 power, lane clock watch), each seen to fail on a bad input, the idle power
@@ -96,16 +100,22 @@ bench, and the hand-off views target (`make views`). The sign-off of both
 levels at both revisions on clean-4, before the lane gates, is recorded in
 `runs/clean-4.rst` and `runs/signoff.csv`.
 
-Open: the sign-off of the top with lane clock gates at both revisions, and
-then the release run, one `make signoff` from a clean checkout, with
-`signoff run --release` on all four configurations. Flat timing through the
-hierarchy and idle power stay in `signoff/pending` with their clean-4
-figures until a routed top with the gates is measured. The RTL is frozen at
-commit 632355c; the two changes since, to the lane's assertions and the
-lane clock gates, are listed with their reasons in the plan (RTL freeze).
-The design is about 38% over its planned size (see the plan's Sizes
-section). A stream whose A and B groups collide in one bank runs at 73 to
-82% of peak (design review R19).
+Open: the sign-off of the top with lane clock gates at both revisions,
+first on run lane-gate-3, and then the release run, one `make signoff` from
+a clean checkout, with `signoff run --release` on all four configurations.
+Flat timing through the hierarchy and idle power stay in `signoff/pending`
+until that run measures them. The ECO stage's route has not yet ended
+clean on a top with lane gates: it stops on scan-enable pins without an
+access point (DRT-1231), and the retry that reroutes the nets left in
+violation (commit a9df31d) has not completed a run. `make
+check-lane-watch-bad` fails on its last bad input, `ready_never_falls`,
+with another of the watch's rules than the one that it expects, on this
+commit and on the one before the bench changes; it is listed, not changed.
+The RTL is frozen at commit 632355c; the two changes since, to the lane's
+assertions and the lane clock gates, are listed with their reasons in the
+plan (RTL freeze). The design is about 38% over its planned size (see the
+plan's Sizes section). A stream whose A and B groups collide in one bank
+runs at 73 to 82% of peak (design review R19).
 
 ## Tools
 
