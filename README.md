@@ -108,9 +108,14 @@ until that run measures them. The ECO stage's route has not yet ended
 clean on a top with lane gates: it stops on scan-enable pins without an
 access point (DRT-1231), and the retry that reroutes the nets left in
 violation (commit a9df31d) has not completed a run. `make
-check-lane-watch-bad` fails on its last bad input, `ready_never_falls`,
-with another of the watch's rules than the one that it expects, on this
-commit and on the one before the bench changes; it is listed, not changed.
+check-lane-watch-bad` fails on its last bad input, `ready_never_falls`:
+the watch still fails on it, but with another of its rules ("bank write of
+a line that never arrived") than the one that the case expects ("4 lines in
+the port register and skid"). It passed at commit 64dff7c, before the lane
+clock gates. By reasoning, not traced: with `ld_ready` held high the lane's
+enable no longer holds its clock for a line in the skid, the lane stops
+with a grant pending, and the watch, which samples on the free-running
+clock, counts that grant again. The case is listed, not changed.
 The RTL is frozen at commit 632355c; the two changes since, to the lane's
 assertions and the lane clock gates, are listed with their reasons in the
 plan (RTL freeze). The design is about 38% over its planned size (see the
