@@ -319,3 +319,13 @@ views, so those figures are estimates.
      - sign-off pass
      - 59,963 die; idle power 11.2%
      - :doc:`lane-gate-2`
+   * - lane-gate-3 (flow of ccafd88 to 11e5aef, placement of lane-gate-2)
+     - 11e5aef flow, c744bd0 bench
+     - GDS; ECO route clean; SIGNOFF FAIL, 25 passed
+     - -40.2 (a gate enable, 3 endpoints)
+     - -55.1
+     - -2.2 (shift path); flat -4.6
+     - 0
+     - clean
+     - 59,963 die, 999 balance buffers; idle power 11.1%
+     - :doc:`lane-gate-3`

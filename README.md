@@ -12,41 +12,41 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run clean-4](runs/pictures/mxu_lane_clean4.png)
 
-![Routed top with the four lanes and the lane clock gates, run lane-gate-2](runs/pictures/mxu_top_lane_gate2.png)
+![Routed top with the four lanes and the lane clock gates, run lane-gate-3](runs/pictures/mxu_top_lane_gate3.png)
 
 ## Status
 
 The design is not signed off, and no single `make signoff` from a clean
-checkout has built it yet; that release run is still to come.
+checkout has built it yet; that release run is still to come. The figures
+of this section come from runs of commit 11e5aef's flow with the bench of
+commit c744bd0 (run lane-gate-3) and of commit 8d94053 (run lane-gate-2),
+each built in a scratch clone on clean-4's routed lane.
 
 Since commit 8d94053 each lane's clock pin is driven by a clock gate at the
 top, open while that lane has work in flight (plan, Lane clock gates), for
-idle power. Run lane-gate-2 (`runs/lane-gate-2.rst`) built that top on
-clean-4's unchanged lane and routed it. After its ECO stage, run without
-load splits, the routed top reads 11.2% idle over full load (limit 15%),
-clock insertion 492.6 ps and skew 84.7 ps through the hierarchy, and passes
-scan shift, four-state reset, SLVT share and utilisation. Its sign-off
-fails: SIGNOFF FAIL, 25 passed, failed on mutants (since fixed in the
-bench), slack (a gate enable 9.4 ps short at SS), clocks (one register
-clock pin at 187 ps of slew at TT), electrical (the aligner's gate copies'
-scan enable at up to 573 ps of slew) and levels (the lane's report predates
-the top's RTL). Its router left 16 violations that sign-off's DRC and LVS
-pass. Flat timing fails there: setup -10.3 ps at SS on `st_data`, hold
--15.7 ps at FF from lane 2's up bundle into the broadcast entries.
+idle power. Run lane-gate-2 (`runs/lane-gate-2.rst`) routed that top and
+found why it failed: the gate copies' scan enables (up to 573 ps of slew),
+lane views whose clock pin counted the SDC's port loads, a single view arc
+that is the latest path of its bit, and an ECO route that stopped on
+scan-enable pins without an access point. Commits ccafd88 to 11e5aef fix
+those in the flow.
 
-The causes found in that run are fixed in the flow, at commits ccafd88 to
-11e5aef: the gate copies take their scan enable through a buffer for each
-group of eight; a lane pin behind its gate is delayed ahead of the gate;
-the lane's views are written without the SDC's port loads, which had
-slowed the clock pin's arcs by 13 ps, and the top derates the lane's arcs
-early by 0.94 for hold, since a view arc is the latest path of its bit; the
-flow times the top's clk outputs 20 ps tighter, as flat timing counts the
-budgets from a reference 18 ps earlier; the ECO stage leaves out scan_en's
-setup paths and routes again the nets that its route leaves in violation.
-Run lane-gate-3 with those changes is under way in a scratch clone: its
-global route has no overflow, setup met with the 20 ps output margin, and
-hold -4.1 ps on one shift path, left for the ECO stage. It has no routed
-result in this commit.
+Run lane-gate-3 (`runs/lane-gate-3.rst`) built the top again on that flow,
+from lane-gate-2's placement. Its detailed route and its ECO route ended
+clean (179 hold delay cells, no pin without access point). On the routed
+top, idle power reads 11.1% of full load (limit 15%), clock insertion
+493.1 ps and skew 97.6 ps through the hierarchy (limits 595 and 100 ps),
+and scan shift, four-state reset, SLVT share and utilisation pass. Flat
+timing fails: setup -40.2 ps at SS on the load path's buffer gate enable,
+and hold -4.6 ps at FF from lane 2 into the store collect and broadcast
+entries (lane-gate-2: -10.3 and -15.7 ps). Sign-off reads SIGNOFF FAIL, 25
+passed: slack (that gate enable, and -2.2 ps of hold on a shift path),
+clocks (one aligner register's clock pin at 125.4 ps of slew at TT),
+electrical (17 aligner pins up to 4.3 ps over the 320 ps slew limit at
+FF, one broadcast pin 0.8 ps over at SS), and
+levels and record, since the clone's lane had no sign-off run of its own
+with its new views. DRC, LVS, equivalence, gate-level runs, IR, power,
+coverage and mutants pass.
 
 The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
 the base top (28 of 30 where the command's analysis does not set one
@@ -64,16 +64,16 @@ latest commit.
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-4 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | met; worst clock pin 36.5 ps | sign-off, clean-4 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | sign-off, clean-4 |
-| top setup / hold | 0 ps, SS / FF, both modes | with lane gates: setup -9.4 ps at SS (a gate enable, 2 endpoints), hold met; SIGNOFF FAIL, 25 passed. Without them: setup +5.1 ps, hold +6.2 ps, SIGNOFF PASS | sign-off, lane-gate-2 and clean-4 |
-| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-2 and clean-4 |
-| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | with lane gates: 42 pins over at SS, the aligner's gate copies' scan enables, up to 573.1 ps; one clock pin at 187.3 ps. Without them: met | sign-off, lane-gate-2 and clean-4 |
+| top setup / hold | 0 ps, SS / FF, both modes | with lane gates: setup -40.2 ps at SS (a gate enable, 3 endpoints), hold -2.2 ps at FF (a shift path); SIGNOFF FAIL, 25 passed. Without them: setup +5.1 ps, hold +6.2 ps, SIGNOFF PASS | sign-off, lane-gate-3 and clean-4 |
+| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-3 and clean-4 |
+| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | with lane gates: 17 aligner pins up to 324.3 ps at FF, one broadcast pin at 320.8 ps at SS; one clock pin at 125.4 ps. Without them: met | sign-off, lane-gate-3 and clean-4 |
 | top port skew | 55.6 ps | met | sign-off, clean-4 |
 | static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.73% VDD, 1.66% VSS at the planned bumps; conservative, since each bank counts 7.98 mW against the specification's 3 mW | sign-off, clean-4 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 84.7 ps, 492.6 ps with lane gates; 84.6 ps, 460.9 ps without | `make check-clock-tree`, lane-gate-2 and clean-4 |
-| flat timing through the hierarchy | 0 ps | with lane gates: setup -10.3 ps at SS (`st_data`), hold -15.7 ps at FF (lane 2 to the broadcast entries), functional mode; shift met. Without them: -7.6 ps and -6.4 ps | `make check-flat-timing`, lane-gate-2 and clean-4 |
-| idle-to-full standard-cell power | at most 15% | 11.2% (7.586 of 67.993 mW) on the routed top with lane clock gates; 17.6% without them | `make check-idle-power`, lane-gate-2 and clean-4 |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-2 |
-| SLVT share, lane / top / all | at most 35% | 31.1% / 26.1% / 29.5% | `make check-slvt`, lane-gate-2 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 97.6 ps, 493.1 ps with lane gates; 84.6 ps, 460.9 ps without | `make check-clock-tree`, lane-gate-3 and clean-4 |
+| flat timing through the hierarchy | 0 ps | with lane gates: setup -40.2 ps at SS (a gate enable), hold -4.6 ps at FF (lane 2 to the store collect and broadcast entries), functional mode; shift met. Lane-gate-2: -10.3 and -15.7 ps; clean-4, without the gates: -7.6 and -6.4 ps | `make check-flat-timing`, lane-gate-3 |
+| idle-to-full standard-cell power | at most 15% | 11.1% (7.560 of 67.997 mW) on the routed top with lane clock gates (lane-gate-2: 11.2%); 17.6% without them | `make check-idle-power`, lane-gate-3 and clean-4 |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-3 |
+| SLVT share, lane / top / all | at most 35% | 31.1% / 25.1% / 29.1% | `make check-slvt`, lane-gate-3 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
 | mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
 | mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 29 of 30 (28 where the align register's hold term is not set aside), 19 of 20; second revision 29 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` with the current bench |
@@ -90,8 +90,8 @@ Closed: the specification and review table, the Murphi models
 (`make model`), the RTL of both levels with the lane clock gates, the bench
 with its twelve runs, coverage and mutants in CI for both revisions, the
 clock watch of the lane gates (`make check-lane-clock`, in CI), scan
-insertion and stitching in the flow, the ECO stage's edits (threshold
-swaps, load splits and hold delay cells; its route is open, below), the
+insertion and stitching in the flow, the ECO stage (threshold swaps, load
+splits, hold delay cells and their route, clean in run lane-gate-3), the
 gate-level runs of both levels, the project's own checks (scan shift,
 four-state reset, flat timing, clock tree, SLVT share, utilisation, idle
 power, lane clock watch), each seen to fail on a bad input, the idle power
@@ -100,14 +100,17 @@ bench, and the hand-off views target (`make views`). The sign-off of both
 levels at both revisions on clean-4, before the lane gates, is recorded in
 `runs/clean-4.rst` and `runs/signoff.csv`.
 
-Open: the sign-off of the top with lane clock gates at both revisions,
-first on run lane-gate-3, and then the release run, one `make signoff` from
+Open: the gate enables of the load path (the buffer gate at -40.2 ps, the
+aligner's copies, which the ECO stage read at up to -74 ps), the aligner's
+clock pin and slew, and a lane-to-top hold gap of about 11 ps that the
+top's 6 ps ECO margin does not cover; then the sign-off of both revisions
+and the release run, one `make signoff` from
 a clean checkout, with `signoff run --release` on all four configurations.
 Flat timing through the hierarchy and idle power stay in `signoff/pending`
-until that run measures them. The ECO stage's route has not yet ended
-clean on a top with lane gates: it stops on scan-enable pins without an
-access point (DRT-1231), and the retry that reroutes the nets left in
-violation (commit a9df31d) has not completed a run. `make
+until that run measures them. The ECO stage's retry after a pin without
+an access point (commits 019ef74 and a9df31d) was not needed in run
+lane-gate-3 and has not completed a run of its own: a trial on
+lane-gate-2's route was stopped by the machine's memory limit. `make
 check-lane-watch-bad` fails on its last bad input, `ready_never_falls`:
 the watch still fails on it, but with another of its rules ("bank write of
 a line that never arrived") than the one that the case expects ("4 lines in
