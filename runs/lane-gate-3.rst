@@ -131,9 +131,14 @@ What is left
 
 The gate enables of the load path: the buffer gate at -40.2 ps at sign-off
 and the aligner's copies, which the ECO stage's timing read at up to -74
-ps. Their enables come from the load port's tag and the ``load`` strobe,
-and each copy sees its clock before the tree below it; the balance put no
-delay ahead of these gates. The aligner also holds the one clock pin over
+ps. In the sign-off path the launching register ``port_tag[0]``, behind
+the load port's gate copy ``u_cell_16``, sees its clock at 466 ps, after
+five delay buffers of the tree builder and two balance buffers, while the
+buffer gate ``u_buffer_gate/u_cell`` sees it at 193 ps, four buffers from
+the pin. The 13 cells of the enable logic (740 ps) then have 273 ps less
+than a cycle. The balance put its delay for that gate below the gate,
+since the enable had more than 60 ps of slack when the tree was built
+(``MXU_CTS_BELOW_SLACK``). The aligner also holds the one clock pin over
 60 ps and the pins just over the slew limit. The lane-to-top hold gap of
 about 11 ps needs a margin of that size at the top, or views that carry
 the earliest path.
