@@ -136,9 +136,10 @@ the load port's gate copy ``u_cell_16``, sees its clock at 466 ps, after
 five delay buffers of the tree builder and two balance buffers, while the
 buffer gate ``u_buffer_gate/u_cell`` sees it at 193 ps, four buffers from
 the pin. The 13 cells of the enable logic (740 ps) then have 273 ps less
-than a cycle. The balance put its delay for that gate below the gate,
-since the enable had more than 60 ps of slack when the tree was built
-(``MXU_CTS_BELOW_SLACK``). The aligner also holds the one clock pin over
+than a cycle. No balance buffer stands ahead of that gate. The balance
+puts a gate's delay below the gate when its enable has more than 60 ps of
+slack at the tree stage (``MXU_CTS_BELOW_SLACK``); we did not read which
+case this gate took, nor its enable's slack then. The aligner also holds the one clock pin over
 60 ps and the pins just over the slew limit. The lane-to-top hold gap of
 about 11 ps needs a margin of that size at the top, or views that carry
 the earliest path.
