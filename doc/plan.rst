@@ -804,13 +804,24 @@ bypass fails the chained read case on its data. The copy with the first
 arbiter's rule fails the pairs check of the write contest, so it also shows
 that the contest still gives a turn.
 
+Each lane's clock comes through its gate at the top (Lane clock gates), so
+the watcher applies its rules only in the cycles whose edge reaches the
+lane, that is where the gate's enable or scan enable is high, and it fails
+where the lane's clock pin passes an edge that the gate's enable did not
+allow, or misses one that it did. Before that it sampled every cycle of the
+free-running clock. In the broken load port whose ``ld_ready`` never falls,
+the lane then stopped for 8 cycles with 2 lines in its skid and a grant
+held, the watcher counted that grant once a cycle, and it failed with "bank
+write of a line that never arrived" in place of the expected "4 lines in
+the port register and skid". The figures of the good runs did not change.
+
 Load latency
 ~~~~~~~~~~~~
 
 The watcher measures each line from the edge that loads it into a lane's port
 register to the edge of its bank write, over all four lanes, and counts the
 cycles in which a lane's oldest line was not granted (withheld). The figures
-are from ``make check-lane-watch`` at commit 68a603e, with the bench cases
+are from ``make check-lane-watch`` at commit e01815f, with the bench cases
 and watcher rules described here. The base lines in ``test=conflict`` and
 ``test=reorder`` are fewer because the base bench lacks both new cases.
 
@@ -820,15 +831,15 @@ run                      base lines  mean   worst  second lines  mean   worst  w
 ``test=workload``        1,728       1.000  1      1,728         1.000  1      0
 ``test=reorder``         3,904       1.000  1      65,600        1.235  3      5,152
 ``test=window``          2,976       1.000  1      2,976         1.000  1      0
-``test=hazards``         800         1.000  1      800           1.000  1      0
+``test=hazards``         13,408      1.000  1      13,408        1.038  2      340
 ``test=stalls``          1,376       1.000  1      1,376         1.000  1      0
 ``test=conflict``        1,152       1.000  1      2,496         1.061  3      48
-``test=resets``          1,184       1.000  1      1,184         1.000  1      0
+``test=resets``          1,440       1.000  1      1,440         1.000  1      0
 ``test=ring``            480         1.000  1      480           1.000  1      0
 ``test=errors``          576         1.000  1      576           1.000  1      0
 ``test=random +seed=2``  3,744       1.000  1      3,744         1.000  1      0
 ``test=random +seed=3``  4,032       1.000  1      4,032         1.002  2      8
-``test=resets +seed=4``  788         1.000  1      788           1.000  1      0
+``test=resets +seed=4``  1,044       1.000  1      1,044         1.000  1      0
 =======================  ==========  =====  =====  ============  =====  =====  ========
 
 In the sustained workload no writeback loses two cycles running, so no line

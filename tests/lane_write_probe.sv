@@ -1,6 +1,8 @@
 // Watcher of one lane's bank write arbiter and load port, for either revision.
 module lane_write_probe (
   input  logic       clk,
+  input  logic       lane_clk,           // the lane's clock pin
+  input  logic       lane_clock_on,      // the lane's clock gate passes the next edge
   input  logic       rst_n,
   input  logic       arrive,
   input  logic       ld_ready,
@@ -18,6 +20,9 @@ module lane_write_probe (
 
   bit      second_revision;    // +revision=eco, else the base rules
   longint  cycle;
+  longint  lane_edges;
+  longint  edges_seen;
+  bit      clock_on_before;
   longint  arrivals[$];        // cycle of each line still to be written
   longint  lines;
   longint  total;
@@ -38,6 +43,9 @@ module lane_write_probe (
       revision = "base";
     second_revision = revision == "eco";
     cycle = 0;
+    lane_edges = 0;
+    edges_seen = 0;
+    clock_on_before = 0;
     lines = 0;
     total = 0;
     worst = 0;
@@ -61,13 +69,33 @@ module lane_write_probe (
     errors++;
   endfunction
 
+  always @(posedge lane_clk)
+    lane_edges++;
+
   // Every signal is sampled at the falling edge, where it holds the value
-  // that the next rising edge acts on.
+  // that the next rising edge acts on. The lane's clock is gated, so the
+  // rules count only the cycles whose rising edge reaches the lane. A grant
+  // held while the clock is stopped is one bank write, not one a cycle.
   always @(negedge clk) begin
     bit       conflict;
     bit [3:0] writeback_expected;
+    bit       edge_passed;
     cycle++;
-    if (!rst_n) begin
+
+    // LANE CLOCK
+    // The lane's clock pin must have passed the last edge exactly when its
+    // gate's enable said so.
+    edge_passed = lane_edges != edges_seen;
+    edges_seen = lane_edges;
+    if (cycle > 1 && edge_passed && !clock_on_before)
+      fail("lane clock edge with its gate's enable low");
+    if (cycle > 1 && !edge_passed && clock_on_before)
+      fail("no lane clock edge with its gate's enable high");
+    clock_on_before = lane_clock_on;
+
+    if (!lane_clock_on) begin
+      // the edge is stopped and no lane register changes
+    end else if (!rst_n) begin
       arrivals.delete();
       lost = 0;
     end else begin

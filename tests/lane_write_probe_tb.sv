@@ -9,6 +9,9 @@ module lane_write_probe_tb;
   // WATCHERS
   lane_write_probe u_probe0 (
     .clk               (bench.clk),
+    .lane_clk          (bench.dut.u_lane0.clk),
+    .lane_clock_on     (bench.dut.g_lane_clock[0].u_lane_gate.u_cell.ENA
+                        | bench.dut.g_lane_clock[0].u_lane_gate.u_cell.SE),
     .rst_n             (bench.dut.u_lane0.rst_n),
     .arrive            (bench.dut.u_lane0.u_ldport.in_valid),
     .ld_ready          (bench.dut.u_lane0.u_ldport.ld_ready),
@@ -24,6 +27,9 @@ module lane_write_probe_tb;
 
   lane_write_probe u_probe1 (
     .clk               (bench.clk),
+    .lane_clk          (bench.dut.u_lane1.clk),
+    .lane_clock_on     (bench.dut.g_lane_clock[1].u_lane_gate.u_cell.ENA
+                        | bench.dut.g_lane_clock[1].u_lane_gate.u_cell.SE),
     .rst_n             (bench.dut.u_lane1.rst_n),
     .arrive            (bench.dut.u_lane1.u_ldport.in_valid),
     .ld_ready          (bench.dut.u_lane1.u_ldport.ld_ready),
@@ -39,6 +45,9 @@ module lane_write_probe_tb;
 
   lane_write_probe u_probe2 (
     .clk               (bench.clk),
+    .lane_clk          (bench.dut.u_lane2.clk),
+    .lane_clock_on     (bench.dut.g_lane_clock[2].u_lane_gate.u_cell.ENA
+                        | bench.dut.g_lane_clock[2].u_lane_gate.u_cell.SE),
     .rst_n             (bench.dut.u_lane2.rst_n),
     .arrive            (bench.dut.u_lane2.u_ldport.in_valid),
     .ld_ready          (bench.dut.u_lane2.u_ldport.ld_ready),
@@ -54,6 +63,9 @@ module lane_write_probe_tb;
 
   lane_write_probe u_probe3 (
     .clk               (bench.clk),
+    .lane_clk          (bench.dut.u_lane3.clk),
+    .lane_clock_on     (bench.dut.g_lane_clock[3].u_lane_gate.u_cell.ENA
+                        | bench.dut.g_lane_clock[3].u_lane_gate.u_cell.SE),
     .rst_n             (bench.dut.u_lane3.rst_n),
     .arrive            (bench.dut.u_lane3.u_ldport.in_valid),
     .ld_ready          (bench.dut.u_lane3.u_ldport.ld_ready),
