@@ -245,17 +245,27 @@ proc eco_move_ahead {gate buffer} {
 # block's view: in run lane-gate-3, lane 2 to the store collect read
 # -1.3 ps at the top and -4.6 ps flat. Its endpoint keeps
 # MXU_ECO_HOLD_BLOCK_MARGIN where that is set. The test is the macro's
-# class, so paths from the SRAMs keep that margin too.
+# class, so paths from the SRAMs keep that margin too. Flat timing also
+# counts the port budgets from the mean arrival of all the block's
+# registers, lanes included, which at FF lies about 17 ps ahead of the
+# top's own: in run lane-gate-4, disp_uop[34] to the sequencer's hold
+# register read +14.3 ps at the top and -2.9 ps flat. A path from an
+# input port keeps MXU_ECO_HOLD_PORT_MARGIN where that is set.
 proc eco_endpoint_hold_margin {endpoint} {
   set margin $::env(MXU_ECO_HOLD_MARGIN)
-  if {![info exists ::env(MXU_ECO_HOLD_BLOCK_MARGIN)]} {
+  set block [eco_setting MXU_ECO_HOLD_BLOCK_MARGIN $margin]
+  set port [eco_setting MXU_ECO_HOLD_PORT_MARGIN $margin]
+  if {$block == $margin && $port == $margin} {
     return $margin
   }
   set ends [find_timing_paths -to $endpoint -path_delay min -scenes fast -group_path_count 1]
   if {[llength $ends]} {
     set start [get_property [lindex $ends 0] startpoint]
-    if {![$start is_top_level_port] && [[[eco_db_inst $start] getMaster] isBlock]} {
-      return [expr {max($margin, $::env(MXU_ECO_HOLD_BLOCK_MARGIN))}]
+    if {[$start is_top_level_port]} {
+      return [expr {max($margin, $port)}]
+    }
+    if {[[[eco_db_inst $start] getMaster] isBlock]} {
+      return [expr {max($margin, $block)}]
     }
   }
   return $margin
@@ -530,8 +540,10 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       }
       eco_swap $driver $faster
       incr slew_swaps
-      set after [get_property $pin slew_max]
-      puts [format "eco: slew %s: %.1f ps, driver %s from %s to %s, %.1f ps" $name $slew \
+      # A port's slew is read at the driver's pin, as the sta gives no port
+      # a slew property.
+      set after [get_property [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] slew_max]
+      puts [format "eco: slew %s: %.1f ps, driver %s from %s to %s, %.1f ps at the driver" $name $slew \
         [$driver getName] $master $faster $after]
     }
     }
@@ -657,7 +669,7 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
   # margin at the fast corner, launching register included, go one flavor
   # slower (SLVT to LVT, LVT to RVT), one at a time, where the cell's outputs
   # keep the setup margin.
-  set eco_hold_search [expr {max($eco_hold_margin, [eco_setting MXU_ECO_HOLD_BLOCK_MARGIN 0])}]
+  set eco_hold_search [expr {max($eco_hold_margin, [eco_setting MXU_ECO_HOLD_BLOCK_MARGIN 0], [eco_setting MXU_ECO_HOLD_PORT_MARGIN 0])}]
   set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $eco_hold_search -sort_by_slack]
   set endpoints {}

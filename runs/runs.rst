@@ -329,3 +329,13 @@ views, so those figures are estimates.
      - clean
      - 59,963 die, 999 balance buffers; idle power 11.1%
      - :doc:`lane-gate-3`
+   * - lane-gate-4 (ECO stage in two rounds on lane-gate-3's route)
+     - an early form of the ECO of 371cd6f
+     - GDS; ECO route clean; SIGNOFF FAIL, 28 passed
+     - +3.2
+     - 0
+     - +2.5; flat -2.9 (input ports)
+     - 0
+     - clean
+     - 59,963 die, 432 ECO delay cells; idle power 11.1%; skew 116.1 ps
+     - :doc:`lane-gate-4`

@@ -87,8 +87,9 @@ export MXU_ECO_HOLD_CELL_DELAY = 30
 # repairs slew at FF as at SS and to 300 ps (Liberty's limit is 320 ps),
 # buffers register clock pins over 55 ps at SS (sign-off's limit is 60 ps
 # at TT), takes longer delay cells where one is not enough, and keeps 10 ps
-# of hold on paths from the lanes (run lane-gate-3 read -4.6 ps flat where
-# the top read -1.3 ps).
+# of hold on paths from the lanes and 20 ps on paths from input ports,
+# which flat timing reads 3 and 17 ps worse than the top (runs lane-gate-3
+# and lane-gate-4).
 export MXU_ECO_ROUNDS = 2
 export MXU_ECO_GATE_CHAINS = 1
 export MXU_ECO_SLEW_SCENES = slow fast
@@ -97,3 +98,4 @@ export MXU_ECO_CLOCK_PIN_SLEW = 55
 export MXU_ECO_CLOCK_PIN_CELL = BUFx4_ASAP7_75t_SL
 export MXU_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export MXU_ECO_HOLD_BLOCK_MARGIN = 10
+export MXU_ECO_HOLD_PORT_MARGIN = 20
