@@ -180,7 +180,7 @@ OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-c
 # Each own check on its bad input, expected to fail.
 .PHONY: signoff test-own-checks
 signoff:
-	OWN_CHECKS="$(OWN_CHECKS)" scripts/signoff.sh
+	OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 test-own-checks: check-scan-bad check-reset-x-bad test-levels check-idle-power-bad check-lane-clock-bad
 

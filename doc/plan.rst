@@ -335,6 +335,16 @@ A lane pin behind its lane gate is delayed ahead of the gate, so
 that the gate, sized for the pin, still drives it alone (run lane-gate-2
 had a BUFx4 between each gate and its pin).
 
+The enable's slack at the tree stage comes from placement parasitics. In
+run lane-gate-3 the load path's buffer gate, with nine balance buffers
+below it and none ahead, came out of the route 40 ps short. The ECO stage
+on the routed level therefore takes buffers from the head of such a chain
+ahead of the gate until the enable meets its margin (run lane-gate-4: 3 of
+the 9, 67 ps), which leaves every register's arrival as it was. A register
+whose clock pin is still over 55 ps at SS after the route gets a buffer of
+its own, fed from the net ahead of its leaf buffer so that it stands in
+that buffer's place.
+
 The balance reads the clock from a global route of the whole level. The
 lane keeps one route up to date as buffers come and go, and the top routes
 again in full for each estimate, since its incremental route ended
