@@ -87,6 +87,18 @@ proc eco_slower {master} {
   return $slower
 }
 
+# The net of a top-level port, by its name in the sta's reports.
+proc eco_port_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return [$bterm getNet]
+    }
+  }
+  error "eco: no port $name in the database"
+}
+
 proc eco_db_inst {pin} {
   return [sta::sta_to_db_inst [$pin instance]]
 }
@@ -516,8 +528,8 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       }
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        set pin [get_ports $name]
-        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        # A port: the sta gives its net only through the database.
+        set net [eco_port_net $name]
       } else {
         set iterm [[eco_db_inst $pin] findITerm [get_property $pin lib_pin_name]]
         set net [$iterm getNet]
@@ -540,10 +552,13 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       }
       eco_swap $driver $faster
       incr slew_swaps
-      # A port's slew is read at the driver's pin, as the sta gives no port
-      # a slew property.
-      set after [get_property [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] slew_max]
-      puts [format "eco: slew %s: %.1f ps, driver %s from %s to %s, %.1f ps at the driver" $name $slew \
+      # The sta gives no port a slew property, so a port's new slew is left
+      # to the next round.
+      set after "not read"
+      if {[llength [get_pins -quiet $name]]} {
+        set after [format "%.1f ps" [get_property $pin slew_max]]
+      }
+      puts [format "eco: slew %s: %.1f ps, driver %s from %s to %s, %s" $name $slew \
         [$driver getName] $master $faster $after]
     }
     }
