@@ -252,6 +252,49 @@ proc eco_move_ahead {gate buffer} {
   lappend ::eco_touched $clock_net $gated_net $output_net
 }
 
+# The registers that a gate clocks, through the buffers below it.
+proc eco_gate_registers {gate} {
+  set registers {}
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend todo [$output getNet]
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# Whether registers keep the hold margin at their inputs and the setup
+# margin at their outputs.
+proc eco_registers_keep {registers} {
+  foreach inst $registers {
+    if {[eco_setup $inst] < $::env(MXU_ECO_SETUP_MARGIN)} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [eco_hold_slack $pin] < $::env(MXU_ECO_HOLD_MARGIN)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # The hold margin of an endpoint. A path that starts in a hardened block
 # reads worse in flat timing than at the top, which times it by the
 # block's view: in run lane-gate-3, lane 2 to the store collect read
@@ -317,10 +360,12 @@ proc eco_split_net {net} {
   set xs {}
   set ys {}
   set at_driver ""
+  set from ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      set from [lrange [$iterm getAvgXY] 1 2]
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        set at_driver [lrange [$iterm getAvgXY] 1 2]
+        set at_driver $from
       }
       continue
     }
@@ -362,8 +407,17 @@ proc eco_split_net {net} {
       incr sum_y $y
     }
     set name [eco_new_name split]
+    set x [expr {double($sum_x) / [llength $group]}]
+    set y [expr {double($sum_y) / [llength $group]}]
+    if {$groups == 1 && $from ne ""} {
+      # One buffer takes half the wire from the driver: at the loads' centre
+      # it left a far driver the whole wire (run lane-gate-5: an INVx2 of the
+      # aligner then reached its new buffer at 420 ps).
+      set x [expr {($x + [lindex $from 0]) / 2.0}]
+      set y [expr {($y + [lindex $from 1]) / 2.0}]
+    }
     insert_buffer -buffer_cell $::env(MXU_ECO_SPLIT_CELL) -load_pins $pins -buffer_name $name -net_name $name \
-      -location [list [expr {double($sum_x) / [llength $group] / $units}] [expr {double($sum_y) / [llength $group] / $units}]]
+      -location [list [expr {$x / $units}] [expr {$y / $units}]]
     set iterm [lindex $group 0 0]
     set buffer [eco_driver [$iterm getNet]]
     lappend ::eco_new_cells $buffer
@@ -417,6 +471,7 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
   # gate's registers as before, and the nets around each moved buffer are
   # routed again.
   if {[eco_setting MXU_ECO_GATE_CHAINS 0]} {
+    set units [$eco_block getDbUnitsPerMicron]
     set gates {}
     foreach inst [$eco_block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -446,6 +501,40 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
         eco_move_ahead $gate $buffer
         set delay [expr {$delay + $step}]
         incr moved
+      }
+      # A gate without a chain to take from gets a buffer of its own ahead of
+      # its clock pin (MXU_ECO_CLOCK_PIN_CELL), in a round after the first,
+      # whose timing comes from the routed wires, and only where every
+      # register below the gate keeps its margins. The aligner's gate copies
+      # have at most one balance buffer below them, and in run lane-gate-5 three
+      # came out of the first round's route up to 15 ps short.
+      if {$moved == 0 && $::eco_round > 1 && [info exists ::env(MXU_ECO_CLOCK_PIN_CELL)]} {
+        set registers [eco_gate_registers $gate]
+        set iterm [$gate findITerm CLK]
+        set net [$iterm getNet]
+        eco_start_edits
+        lassign [$iterm getAvgXY] found x y
+        set name [eco_new_name gate]
+        insert_buffer -buffer_cell $::env(MXU_ECO_CLOCK_PIN_CELL) -load_pins [get_pins [$gate getName]/CLK] \
+          -buffer_name $name -net_name $name -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        set inserted [$iterm getNet]
+        $inserted setSigType CLOCK
+        set buffer [eco_driver $inserted]
+        set after [eco_slack $ena]
+        set hold_after [eco_hold_slack $ena]
+        if {$after <= $before || $hold_after < $eco_hold_margin || ![eco_registers_keep $registers]} {
+          puts [format "eco: gate %s: a buffer ahead would give %.1f ps of setup, or cost a register below its margins, taken out" \
+            [$gate getName] $after]
+          $iterm disconnect
+          $iterm connect $net
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $inserted
+        } else {
+          lappend ::eco_new_cells $buffer
+          lappend ::eco_touched $net $inserted
+          puts [format "eco: gate %s: %s ahead, enable %.1f to %.1f ps, %d registers below keep their margins" \
+            [$gate getName] [$buffer getName] $before $after [llength $registers]]
+        }
       }
       puts [format "eco: gate %s: enable at %.1f ps of setup, %.1f of hold; %d of %d chain buffers moved ahead, %.1f ps" \
         [$gate getName] $before $hold $moved [llength $chain] $delay]
@@ -572,7 +661,18 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       report_check_types -max_slew -max_capacitance -violators -scenes $scene
       append text [sta::redirect_string_end] \n
     }
+    # A buffer adds its delay to every path through the net. A net that
+    # only the stage's own slew limit names, within Liberty's
+    # (MXU_ECO_LIBERTY_SLEW), is split only where its driver has
+    # MXU_ECO_SPLIT_SLACK of setup slack: in run lane-gate-5 the 300 ps limit
+    # split a net of the aligner's gate enables, and three of the gate copies
+    # came out of the route up to 15 ps short.
+    set section ""
     foreach line [split $text \n] {
+      if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+        set section $kind
+        continue
+      }
       if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} {
         continue
       }
@@ -586,6 +686,18 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       if {$driver eq "NULL" || [eco_on_clock $driver] || [$net getSigType] eq "CLOCK"} {
         puts "eco: split $name: $value, not a data net, left"
         continue
+      }
+      if {$section eq "slew" && [info exists ::env(MXU_ECO_LIBERTY_SLEW)] && $value <= $::env(MXU_ECO_LIBERTY_SLEW)} {
+        set slack 1e9
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set slack [eco_slack [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+          }
+        }
+        if {$slack < [eco_setting MXU_ECO_SPLIT_SLACK 0]} {
+          puts [format "eco: split %s: %s ps, within Liberty's limit on a path with %.1f ps of setup, left" $name $value $slack]
+          continue
+        }
       }
       if {$net ni $split} {
         lappend split $net

@@ -339,3 +339,13 @@ views, so those figures are estimates.
      - clean
      - 59,963 die, 432 ECO delay cells; idle power 11.1%; skew 116.1 ps
      - :doc:`lane-gate-4`
+   * - lane-gate-5 (ECO stage of 4198990 on lane-gate-3's route)
+     - 4198990
+     - stopped in the ECO's second route (out of memory)
+     - -15.0 at the second round (three gate enables)
+     - see record
+     - -4.7 at the second round
+     - 0
+     - not reached
+     - 16 nets split in the first round
+     - :doc:`lane-gate-5`

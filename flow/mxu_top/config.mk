@@ -85,6 +85,8 @@ export MXU_ECO_HOLD_CELL_DELAY = 30
 # The ECO runs a second round on its own routed result (flow/eco.tcl,
 # ROUNDS), moves balance buffers ahead of a gate whose enable is short,
 # repairs slew at FF as at SS and to 300 ps (Liberty's limit is 320 ps),
+# splitting a net that only the 300 ps names where its driver has 40 ps of
+# setup slack,
 # buffers register clock pins over 55 ps at SS (sign-off's limit is 60 ps
 # at TT), takes longer delay cells where one is not enough, and keeps 10 ps
 # of hold on paths from the lanes and 20 ps on paths from input ports,
@@ -94,6 +96,8 @@ export MXU_ECO_ROUNDS = 2
 export MXU_ECO_GATE_CHAINS = 1
 export MXU_ECO_SLEW_SCENES = slow fast
 export MXU_ECO_MAX_SLEW = 300
+export MXU_ECO_LIBERTY_SLEW = 320
+export MXU_ECO_SPLIT_SLACK = 40
 export MXU_ECO_CLOCK_PIN_SLEW = 55
 export MXU_ECO_CLOCK_PIN_CELL = BUFx4_ASAP7_75t_SL
 export MXU_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
