@@ -47,5 +47,6 @@ Fixes in the next commit
   balance buffer to take gets a buffer of its own ahead of its clock pin,
   where every register below it keeps its margins.
 
-Run lane-gate-6 takes these. Two top-level ECO routes or a top ECO route
-XX
+Run lane-gate-6 takes these. A top ECO route (28 GB) beside another top
+ECO session and a lane's detailed route (10 GB) did not fit in the
+machine's 47 GB.
