@@ -748,6 +748,16 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       }
       eco_start_edits
       lassign [$iterm getAvgXY] found x y
+      if {$feed ne $net} {
+        # Half way from the leaf buffer, whose place it takes, so that each
+        # half of the wire is driven by a buffer of the tree: at the
+        # register, it left the whole detoured wire ahead of it, and in run
+        # lane-gate-6 the register's scan input then missed hold by 27.4 ps
+        # in the second round.
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set x [expr {($x + $leaf_x) / 2}]
+        set y [expr {($y + $leaf_y) / 2}]
+      }
       set name [eco_new_name clock]
       insert_buffer -buffer_cell $::env(MXU_ECO_CLOCK_PIN_CELL) -load_pins $pin -buffer_name $name -net_name $name \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
