@@ -349,3 +349,13 @@ views, so those figures are estimates.
      - not reached
      - 16 nets split in the first round
      - :doc:`lane-gate-5`
+   * - lane-gate-6 (ECO stage of 2770011 on lane-gate-3's route)
+     - 2770011
+     - GDS; ECO routes clean; SIGNOFF PASS, 29 passed (lane: PASS, 28)
+     - +4.3
+     - 0
+     - +5.4; flat +2.3
+     - 0
+     - clean
+     - 59,963 die, 496 ECO delay cells; idle power 11.1%; skew 118.1 ps
+     - :doc:`lane-gate-6`

@@ -12,41 +12,55 @@ and placed four times around the top's spine.
 
 ![Routed lane partition, run clean-4](runs/pictures/mxu_lane_clean4.png)
 
-![Routed top with the four lanes and the lane clock gates, run lane-gate-3](runs/pictures/mxu_top_lane_gate3.png)
+![Routed top with the four lanes and the lane clock gates, run lane-gate-6](runs/pictures/mxu_top_lane_gate6.png)
 
 ## Status
 
-The design is not signed off, and no single `make signoff` from a clean
-checkout has built it yet; that release run is still to come. The figures
-of this section come from runs of commit 11e5aef's flow with the bench of
-commit c744bd0 (run lane-gate-3) and of commit 8d94053 (run lane-gate-2),
-each built in a scratch clone on clean-4's routed lane.
+The design is not signed off as a whole. The base top with the lane clock
+gates and the lane now each read SIGNOFF PASS, on the databases of run
+lane-gate-6, but the own check of clock skew through the hierarchy fails
+(118.1 ps against 100 ps), and no single `make signoff` from a clean
+checkout has built the design yet. The figures of this section come from
+run lane-gate-6: the ECO stage of commit 2770011 on run lane-gate-3's
+detailed route (flow of commit 11e5aef up to that route, placement of run
+lane-gate-2), with clean-4's routed lane and its views of lane-gate-3,
+built in a scratch clone.
 
-Since commit 8d94053 each lane's clock pin is driven by a clock gate at the
-top, open while that lane has work in flight (plan, Lane clock gates), for
-idle power. Run lane-gate-2 (`runs/lane-gate-2.rst`) routed that top and
-found why it failed: the gate copies' scan enables (up to 573 ps of slew),
-lane views whose clock pin counted the SDC's port loads, a single view arc
-that is the latest path of its bit, and an ECO route that stopped on
-scan-enable pins without an access point. Commits ccafd88 to 11e5aef fix
-those in the flow.
+The ECO stage on the routed top (flow/eco.tcl) now works in two rounds,
+the second on its own extracted route. It moves balance buffers from below
+a clock gate whose enable is short to ahead of it, repairs slew at FF as at
+SS and to 300 ps, buffers a register clock pin over 55 ps, takes longer
+delay cells where one is not enough, and keeps 10 ps of hold on paths from
+the lanes and 20 ps on paths from input ports, which flat timing reads
+about 3 and 17 ps worse than the top's own timing. Runs lane-gate-4 to
+lane-gate-6 (`runs/lane-gate-4.rst` to `runs/lane-gate-6.rst`) found these
+steps and their faults one after the other.
 
-Run lane-gate-3 (`runs/lane-gate-3.rst`) built the top again on that flow,
-from lane-gate-2's placement. Its detailed route and its ECO route ended
-clean (179 hold delay cells, no pin without access point). On the routed
-top, idle power reads 11.1% of full load (limit 15%), clock insertion
-493.1 ps and skew 97.6 ps through the hierarchy (limits 595 and 100 ps),
-and scan shift, four-state reset, SLVT share and utilisation pass. Flat
-timing fails: setup -40.2 ps at SS on the load path's buffer gate enable,
-and hold -4.6 ps at FF from lane 2 into the store collect and broadcast
-entries (lane-gate-2: -10.3 and -15.7 ps). Sign-off reads SIGNOFF FAIL, 25
-passed: slack (that gate enable, and -2.2 ps of hold on a shift path),
-clocks (one aligner register's clock pin at 125.4 ps of slew at TT),
-electrical (17 aligner pins up to 4.3 ps over the 320 ps slew limit at
-FF, one broadcast pin 0.8 ps over at SS), and
-levels and record, since the clone's lane had no sign-off run of its own
-with its new views. DRC, LVS, equivalence, gate-level runs, IR, power,
-coverage and mutants pass.
+On lane-gate-6, `signoff run signoff/mxu_top.toml --record` reads SIGNOFF
+PASS, 29 passed: setup +4.3 ps at SS, hold +5.4 ps at FF, no pin over its
+slew limit, no register clock pin over 60 ps at TT, and DRC, LVS,
+equivalence, gate-level runs, IR and mutants pass. The lane's own run reads
+SIGNOFF PASS, 28 passed. Flat timing through the hierarchy passes (setup
++2.5 ps, hold +2.3 ps), idle power reads 11.1% of full load (limit 15%),
+and scan shift, four-state reset, SLVT share and utilisation pass. The clock
+tree check fails on one register, `u_load_path/u_aligner/align_data[158]`,
+38 um from its gate copy on a detoured leaf wire: the buffer that mends its
+clock pin's slew (125.4 ps at TT without it) makes it the latest sink, at
+513.6 ps against the earliest at 395.5 ps. Commit b4289df moves that
+buffer half way from the leaf buffer; run lane-gate-7 tries it.
+
+`runs/signoff.csv` holds the figures that these runs recorded with
+`--record`: the base top and lane of lane-gate-6 and the second revision's
+lane of the same clone.
+
+The release run has not been done. One `make signoff` from a clean clone,
+started during this work, was stopped after 82 minutes in the lane's
+detailed route by the kernel's out-of-memory killer, beside the ECO trials
+(a top's ECO route takes about 28 GB of the machine's 47 GB). A release
+run takes about 6.5 hours on this machine, most of it the top's detailed
+route (2 h 51 min at 12 threads in run lane-gate-3), and `make signoff
+SIGNOFF_FLAGS="--record --release"` records its figures and applies the
+release bars in the same pass.
 
 The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
 the base top (28 of 30 where the command's analysis does not set one
@@ -60,20 +74,20 @@ latest commit.
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met (15, 16 and 20 in the bench's cases, 20 after a reset) | bench `test=reorder`, `test=resets` |
-| lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF | sign-off, clean-4 |
+| lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF; SIGNOFF PASS, 28 passed | sign-off, clean-4's lane in the clone of lane-gate-6 |
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-4 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | met; worst clock pin 36.5 ps | sign-off, clean-4 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | sign-off, clean-4 |
-| top setup / hold | 0 ps, SS / FF, both modes | with lane gates: setup -40.2 ps at SS (a gate enable, 3 endpoints), hold -2.2 ps at FF (a shift path); SIGNOFF FAIL, 25 passed. Without them: setup +5.1 ps, hold +6.2 ps, SIGNOFF PASS | sign-off, lane-gate-3 and clean-4 |
-| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-3 and clean-4 |
-| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | with lane gates: 17 aligner pins up to 324.3 ps at FF, one broadcast pin at 320.8 ps at SS; one clock pin at 125.4 ps. Without them: met | sign-off, lane-gate-3 and clean-4 |
-| top port skew | 55.6 ps | met | sign-off, clean-4 |
-| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.73% VDD, 1.66% VSS at the planned bumps; conservative, since each bank counts 7.98 mW against the specification's 3 mW | sign-off, clean-4 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | 97.6 ps, 493.1 ps with lane gates; 84.6 ps, 460.9 ps without | `make check-clock-tree`, lane-gate-3 and clean-4 |
-| flat timing through the hierarchy | 0 ps | with lane gates: setup -40.2 ps at SS (a gate enable), hold -4.6 ps at FF (lane 2 to the store collect and broadcast entries), functional mode; shift met. Lane-gate-2: -10.3 and -15.7 ps; clean-4, without the gates: -7.6 and -6.4 ps | `make check-flat-timing`, lane-gate-3 |
-| idle-to-full standard-cell power | at most 15% | 11.1% (7.560 of 67.997 mW) on the routed top with lane clock gates (lane-gate-2: 11.2%); 17.6% without them | `make check-idle-power`, lane-gate-3 and clean-4 |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-3 |
-| SLVT share, lane / top / all | at most 35% | 31.1% / 25.1% / 29.1% | `make check-slvt`, lane-gate-3 |
+| top setup / hold | 0 ps, SS / FF, both modes | setup +4.3 ps at SS, hold +5.4 ps at FF; SIGNOFF PASS, 29 passed (lane-gate-3: -40.2 ps and -2.2 ps) | sign-off, lane-gate-6 |
+| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-6 |
+| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | met; worst register clock pin 44.8 ps at TT (lane-gate-3: 125.4 ps, and 18 pins over 320 ps) | sign-off, lane-gate-6 |
+| top port skew | 55.6 ps | 30.9 ps at FF, 20.9 ps at SS | sign-off, lane-gate-6 |
+| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.43% VDD, 1.37% VSS at the planned bumps; conservative, since each bank counts its Liberty power plus 3 mW | sign-off, lane-gate-6 |
+| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | **118.1 ps**, 513.6 ps: one aligner register behind its clock pin buffer (lane-gate-3, without the buffer: 97.6 ps, 493.1 ps) | `make check-clock-tree`, lane-gate-6 |
+| flat timing through the hierarchy | 0 ps | setup +2.5 ps at SS, hold +2.3 ps at FF, functional mode; shift met (lane-gate-3: -40.2 and -4.6 ps) | `make check-flat-timing`, lane-gate-6 |
+| idle-to-full standard-cell power | at most 15% | 11.1% (7.582 of 67.998 mW) on the routed top with lane clock gates; 17.6% without them (clean-4) | `make check-idle-power`, lane-gate-6 |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-6 |
+| SLVT share, lane / top / all | at most 35% | 31.1% / 24.8% / 29.0% | `make check-slvt`, lane-gate-6 |
 | cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
 | mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
 | mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 29 of 30 (28 where the align register's hold term is not set aside), 19 of 20; second revision 29 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` with the current bench |
@@ -84,41 +98,37 @@ latest commit.
 | second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, clean-4 |
 | second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +5.1 ps; hold +6.2 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, clean-4 |
 | second revision: flat timing, idle power | 0 ps; at most 15% | setup -7.3 ps, hold -6.3 ps; 17.7% | `make check-flat-timing check-idle-power REV=eco`, clean-4 |
-| power at the workload, top | none | 186.9 mW with four lanes of 39.6 mW | sign-off, clean-4 |
+| power at the workload, top | none | 159.0 mW with four lanes of 32.66 mW | sign-off, lane-gate-6 |
 
 Closed: the specification and review table, the Murphi models
 (`make model`), the RTL of both levels with the lane clock gates, the bench
 with its twelve runs, coverage and mutants in CI for both revisions, the
-clock watch of the lane gates (`make check-lane-clock`, in CI), scan
-insertion and stitching in the flow, the ECO stage (threshold swaps, load
-splits, hold delay cells and their route, clean in run lane-gate-3), the
-gate-level runs of both levels, the project's own checks (scan shift,
-four-state reset, flat timing, clock tree, SLVT share, utilisation, idle
-power, lane clock watch), each seen to fail on a bad input, the idle power
-breakdown (`make report-idle-power`), the second revision's sources and
-bench, and the hand-off views target (`make views`). The sign-off of both
-levels at both revisions on clean-4, before the lane gates, is recorded in
-`runs/clean-4.rst` and `runs/signoff.csv`.
+clock watch of the lane gates (`make check-lane-clock`, in CI), the lane
+watch of the write arbiters (`make check-lane-watch`, whose bad cases all
+fail with their own messages again since the watch follows the lane's gated
+clock, commit 920e34e), scan insertion and stitching in the flow, the ECO
+stage on the routed top in two rounds (clean routes in runs lane-gate-4 and
+lane-gate-6), the gate-level runs of both levels, the project's own checks
+(scan shift, four-state reset, flat timing, clock tree, SLVT share,
+utilisation, idle power, lane clock watch), each seen to fail on a bad
+input, the idle power breakdown (`make report-idle-power`), the second
+revision's sources and bench, and the hand-off views target (`make
+views`). The base top and lane sign off on the databases of run
+lane-gate-6, and the second revision's lane on the clone of run
+lane-gate-5, with their figures in `runs/signoff.csv`.
 
-Open: the gate enables of the load path (the buffer gate at -40.2 ps, the
-aligner's copies, which the ECO stage read at up to -74 ps), the aligner's
-clock pin and slew, and a lane-to-top hold gap of about 11 ps that the
-top's 6 ps ECO margin does not cover; then the sign-off of both revisions
-and the release run, one `make signoff` from
-a clean checkout, with `signoff run --release` on all four configurations.
-Flat timing through the hierarchy and idle power stay in `signoff/pending`
-until that run measures them. The ECO stage's retry after a pin without
-an access point (commits 019ef74 and a9df31d) was not needed in run
-lane-gate-3 and has not completed a run of its own: a trial on
-lane-gate-2's route was stopped by the machine's memory limit. `make
-check-lane-watch-bad` fails on its last bad input, `ready_never_falls`:
-the watch still fails on it, but with another of its rules ("bank write of
-a line that never arrived") than the one that the case expects ("4 lines in
-the port register and skid"). It passed at commit 64dff7c, before the lane
-clock gates. By reasoning, not traced: with `ld_ready` held high the lane's
-enable no longer holds its clock for a line in the skid, the lane stops
-with a grant pending, and the watch, which samples on the free-running
-clock, counts that grant again. The case is listed, not changed.
+Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
+lane-gate-6, one register behind its clock pin buffer; run lane-gate-7 tries
+the buffer half way from its leaf buffer, commit b4289df); the second
+revision's top on lane-gate-6; and the release run, one `make signoff`
+from a clean checkout with `SIGNOFF_FLAGS="--record --release"`, which
+takes about 6.5 hours and must not share the machine with another top's
+ECO route. Its clean build starts from synthesis, so its layout will differ
+from lane-gate-6's, which reused lane-gate-2's placement. Flat timing
+through the hierarchy and idle power stay in `signoff/pending` until that
+run measures them on both revisions. The ECO stage's retry after a pin
+without an access point (commits 019ef74 and a9df31d) has not been needed
+since and has not completed a run of its own.
 The RTL is frozen at commit 632355c; the two changes since, to the lane's
 assertions and the lane clock gates, are listed with their reasons in the
 plan (RTL freeze). The design is about 38% over its planned size (see the
