@@ -51,7 +51,8 @@ buffer half way from the leaf buffer; run lane-gate-7 tries it.
 
 `runs/signoff.csv` holds the figures that these runs recorded with
 `--record`: the base top and lane of lane-gate-6 and the second revision's
-lane of the same clone.
+lane of the same clone, which reads SIGNOFF PASS, 29 passed (20 cells
+added, frozen met). The second revision's top rows are still clean-4's.
 
 The release run has not been done. One `make signoff` from a clean clone,
 started during this work, was stopped after 82 minutes in the lane's
@@ -94,8 +95,8 @@ latest commit.
 | line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
 | second revision: coverage and mutants, lane | 90%; 85% of 30, 70% of 20 control | 99.2% lines, 98.9% branches without exclusions; 27 of 30, 18 of 20 | `signoff/mxu_lane-eco.toml --only function` |
 | second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
-| second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 |
-| second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, clean-4 |
+| second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 and the clone of lane-gate-6 |
+| second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6 |
 | second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +5.1 ps; hold +6.2 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, clean-4 |
 | second revision: flat timing, idle power | 0 ps; at most 15% | setup -7.3 ps, hold -6.3 ps; 17.7% | `make check-flat-timing check-idle-power REV=eco`, clean-4 |
 | power at the workload, top | none | 159.0 mW with four lanes of 32.66 mW | sign-off, lane-gate-6 |
@@ -113,9 +114,9 @@ lane-gate-6), the gate-level runs of both levels, the project's own checks
 utilisation, idle power, lane clock watch), each seen to fail on a bad
 input, the idle power breakdown (`make report-idle-power`), the second
 revision's sources and bench, and the hand-off views target (`make
-views`). The base top and lane sign off on the databases of run
-lane-gate-6, and the second revision's lane on the clone of run
-lane-gate-5, with their figures in `runs/signoff.csv`.
+views`). The base top and lane and the second revision's lane sign off
+on the databases of run lane-gate-6, with their figures in
+`runs/signoff.csv`.
 
 Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
 lane-gate-6, one register behind its clock pin buffer; run lane-gate-7 tries
