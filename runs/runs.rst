@@ -359,3 +359,13 @@ views, so those figures are estimates.
      - clean
      - 59,963 die, 496 ECO delay cells; idle power 11.1%; skew 118.1 ps
      - :doc:`lane-gate-6`
+   * - lane-gate-7 (ECO stage of b4289df on lane-gate-3's route)
+     - b4289df
+     - GDS; ECO routes clean; SIGNOFF FAIL (slack, electrical)
+     - -2.0 (one endpoint)
+     - -2.0
+     - met; flat +2.1
+     - 0
+     - clean
+     - 602 ECO delay cells; idle power 11.2%; skew 100.5 ps
+     - :doc:`lane-gate-7`

@@ -47,7 +47,13 @@ tree check fails on one register, `u_load_path/u_aligner/align_data[158]`,
 38 um from its gate copy on a detoured leaf wire: the buffer that mends its
 clock pin's slew (125.4 ps at TT without it) makes it the latest sink, at
 513.6 ps against the earliest at 395.5 ps. Commit b4289df moves that
-buffer half way from the leaf buffer; run lane-gate-7 tries it.
+buffer half way from the leaf buffer. Run lane-gate-7
+(`runs/lane-gate-7.rst`) tried it on the same route: that register is no
+longer the latest and the skew reads 100.5 ps, the tree's own spread after
+the ECO's routes, but its sign-off failed by 2.0 ps of setup on one
+aligner path and on 15 aligner pins at FF up to 330.9 ps of slew, which the
+ECO's own timing did not show. Lane-gate-6 stays the signed-off database;
+commit b4289df's ECO stays in the flow.
 
 `runs/signoff.csv` holds the figures that these runs recorded with
 `--record`: the base top and lane of lane-gate-6 and the second revision's
@@ -119,9 +125,10 @@ on the databases of run lane-gate-6, with their figures in
 `runs/signoff.csv`.
 
 Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
-lane-gate-6, one register behind its clock pin buffer; run lane-gate-7 tries
-the buffer half way from its leaf buffer, commit b4289df); the second
-revision's top on lane-gate-6; and the release run, one `make signoff`
+lane-gate-6, one register behind its clock pin buffer; 100.5 ps on
+lane-gate-7 with the buffer half way from its leaf buffer, whose sign-off
+failed by 2.0 ps); the gap between the ECO's timing at FF and sign-off's
+slews; and the release run, one `make signoff`
 from a clean checkout with `SIGNOFF_FLAGS="--record --release"`, which
 takes about 6.5 hours and must not share the machine with another top's
 ECO route. Its clean build starts from synthesis, so its layout will differ
