@@ -61,16 +61,16 @@ mxu_top-eco,bench_cycles,1545
 mxu_top-eco,bench_idle_end_ns,1715.94
 mxu_top-eco,bench_idle_start_ns,1271.54
 mxu_top-eco,bench_mac_throughput_pct,100
-mxu_top-eco,cell_area_um2,7583.83
+mxu_top-eco,cell_area_um2,7710.87
 mxu_top-eco,core_area_um2,59402.6
 mxu_top-eco,die_area_um2,59962.5
 mxu_top-eco,excepted_endpoints,940
 mxu_top-eco,exceptions,14
-mxu_top-eco,hold_slack_ns,0.00615
+mxu_top-eco,hold_slack_ns,0.005353
 mxu_top-eco,max_delays_ns,1.111
 mxu_top-eco,period_ns,1.111
-mxu_top-eco,power_mw,186.902
-mxu_top-eco,setup_slack_ns,0.005135
-mxu_top-eco,synth_cells,43049
-mxu_top-eco,timed_endpoints,39086
-mxu_top-eco,wire_length_um,562481
+mxu_top-eco,power_mw,159.035
+mxu_top-eco,setup_slack_ns,0.004286
+mxu_top-eco,synth_cells,43343
+mxu_top-eco,timed_endpoints,39130
+mxu_top-eco,wire_length_um,583821

@@ -58,7 +58,10 @@ commit b4289df's ECO stays in the flow.
 `runs/signoff.csv` holds the figures that these runs recorded with
 `--record`: the base top and lane of lane-gate-6 and the second revision's
 lane of the same clone, which reads SIGNOFF PASS, 29 passed (20 cells
-added, frozen met). The second revision's top rows are still clean-4's.
+added, frozen met), and the second revision's top on lane-gate-6, which
+reads SIGNOFF PASS, 30 passed. The second revision's own checks on
+lane-gate-6 had not ended at this commit; its flat timing and idle power
+rows below are still clean-4's.
 
 The release run has not been done. One `make signoff` from a clean clone,
 started during this work, was stopped after 82 minutes in the lane's
@@ -103,7 +106,7 @@ latest commit.
 | second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
 | second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 and the clone of lane-gate-6 |
 | second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6 |
-| second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +5.1 ps; hold +6.2 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, clean-4 |
+| second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +4.3 ps; hold +5.4 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, lane-gate-6 |
 | second revision: flat timing, idle power | 0 ps; at most 15% | setup -7.3 ps, hold -6.3 ps; 17.7% | `make check-flat-timing check-idle-power REV=eco`, clean-4 |
 | power at the workload, top | none | 159.0 mW with four lanes of 32.66 mW | sign-off, lane-gate-6 |
 
@@ -120,9 +123,8 @@ lane-gate-6), the gate-level runs of both levels, the project's own checks
 utilisation, idle power, lane clock watch), each seen to fail on a bad
 input, the idle power breakdown (`make report-idle-power`), the second
 revision's sources and bench, and the hand-off views target (`make
-views`). The base top and lane and the second revision's lane sign off
-on the databases of run lane-gate-6, with their figures in
-`runs/signoff.csv`.
+views`). Both levels of both revisions sign off on the databases of run
+lane-gate-6, with their figures in `runs/signoff.csv`.
 
 Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
 lane-gate-6, one register behind its clock pin buffer; 100.5 ps on
