@@ -16,9 +16,10 @@ and placed four times around the top's spine.
 
 ## Status
 
-The design is not signed off as a whole. The base top with the lane clock
-gates and the lane now each read SIGNOFF PASS, on the databases of run
-lane-gate-6, but the own check of clock skew through the hierarchy fails
+The design is not signed off as a whole. Both levels of both revisions,
+the base top with the lane clock gates among them, now read SIGNOFF PASS
+on the databases of run lane-gate-6, but the own check of clock skew
+through the hierarchy fails
 (118.1 ps against 100 ps), and no single `make signoff` from a clean
 checkout has built the design yet. The figures of this section come from
 run lane-gate-6: the ECO stage of commit 2770011 on run lane-gate-3's
