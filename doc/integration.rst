@@ -83,40 +83,49 @@ data would need 623 + 555 + 35 ps at SS before any clock-to-output delay,
 which is more than the period, and the 512 load inputs would need hold delay
 for the whole insertion.
 
-The figures below come from run clean-4, before each lane's clock was gated
-at the top. The gate adds a stage to each lane's clock: read from a global
-route after the tree, run lane-gate-2's lanes end about 38 ps later than
-clean-4's, and its balance sets the top's registers about 30 ps later.
-These figures are to be measured again on the routed top with the gates.
-
-We measured the latencies on the routed levels of run clean-4 with the
-project's flat clock check (``make check-clock-tree``: both netlists, the
-lane's parasitics under each lane instance, the functional SDC with its
-derates), one corner a session, at SS and at FF. Each figure is the late
-arrival of the rising edge at a register or SRAM clock pin, with the 5%
-late derate, in ps. The typical corner was not measured.
+The figures below come from run lane-gate-6, the routed top with the lane
+clock gates and clean-4's routed lane, which both sign off. They were read
+with the project's flat clock check (``make check-clock-tree``: both
+netlists, the lane's parasitics under each lane instance, the functional
+SDC with its derates), one corner a session: at SS as the check runs, and
+at FF by the same script with its session set to the fast corner (the
+check's report line still names SS there). Each figure is the late arrival
+of the rising edge at a register or SRAM clock pin, with the 5% late
+derate, in ps. The typical corner was not measured.
 
 ======  ======================  ==========================  ===========================
 corner  ``clk`` port to the     ``clk`` port to the lanes'  ``ring_clk`` port to the
         top's registers         registers, mean of each     ring registers (mean)
         (mean, range)           lane (range)
 ======  ======================  ==========================  ===========================
-SS      427.3 (405.5 to 460.9)  404.9 to 410.1 (376.3 to    87.8
-                                429.8)
-FF      276.9 (261.4 to 308.2)  265.4 to 269.9 (242.3 to    51.5
-                                287.8)
+SS      463.6 (437.6 to 513.6)  425.8 to 427.3 (395.5 to    87.1
+                                447.2)
+FF      300.9 (279.0 to 363.8)  271.9 to 273.7 (247.3 to    51.6
+                                291.7)
 ======  ======================  ==========================  ===========================
 
-The mean over all 21,403 ``clk`` sinks is 414.8 ps at SS and 271.1 ps at FF.
-The lanes' registers end about 20 ps before the top's own at SS. Sign-off
-of the top takes its port reference from the top's registers alone (the
-lanes are blocks there), so its outside registers are balanced to the
-first column. A flat analysis, which takes the mean over all registers,
-places the reference 18 ps earlier, and the ``st_data`` outputs then miss
-by 7.6 ps (see the pending list). The lane's Liberty views carry its
-internal latency in their arcs, so a lane is timed from its ``clk`` pin: its
-sign-off reads its registers' mean arrival from that pin at 249.9 ps at SS,
-191.9 ps at TT and 160.5 ps at FF.
+The mean over all 21,415 ``clk`` sinks is 441.2 ps at SS and 283.9 ps at
+FF. The lanes' registers end about 37 ps before the top's own at SS, and
+each lane's earliest sinks are the clock pins of its bank 2 (395.5 ps).
+The top's latest sink, ``u_load_path/u_aligner/align_data[158]``
+(513.6 ps), stands behind the buffer that mends its clock pin's slew, and
+the next are the broadcast's output registers at 494 ps. The spread
+through the hierarchy, 118.1 ps at SS, is over the plan's 100 ps (see the
+pending list); the second revision's layout reads 117.0 ps.
+
+Sign-off of the top takes its port reference from the top's registers
+alone (the lanes are blocks there), so its outside registers are balanced
+to the first column. Flat timing of the same layout, through both levels,
+passes in both modes (setup +2.5 ps at SS, hold +2.3 ps at FF). The
+lane's Liberty views carry its internal latency in their arcs, so a lane
+is timed from its ``clk`` pin: its sign-off reads its registers' mean
+arrival from that pin at 249.9 ps at SS, 191.9 ps at TT and 160.5 ps at
+FF (run clean-4, whose lane lane-gate-6 uses).
+
+The figures of run clean-4, before the lane clock gates, were 427.3 ps
+(405.5 to 460.9) for the top's registers at SS and 276.9 ps at FF, with
+the lanes at 404.9 to 410.1 ps at SS. The gates and the balance to the
+routed lanes moved the top's registers about 36 ps later at SS.
 
 Lane placement
 --------------
@@ -181,7 +190,7 @@ since their drops add:
 level    share  signed off at                   run
 =======  =====  ==============================  =======
 lane     1.0%   0.29% (2.05 mV)                 clean-4
-top      2.0%   1.73% on VDD, 1.66% on VSS      clean-4
+top      2.0%   1.43% on VDD, 1.37% on VSS      lane-gate-6
 =======  =====  ==============================  =======
 
 Both figures are conservative. Sign-off counts each register-file bank at
@@ -244,5 +253,7 @@ throughput from the bench's ``test=conflict`` and ``test=workload``. No line
 waits in the sustained workload. Where one waits, it is still written no
 later than a chained read of it needs it.
 The second revision's top is the base's layout and its lane keeps the
-base's tree, so we did not measure its clock latencies and drop apart. Its
-sign-off in run clean-4 read the same slack and drop checks as passed.
+base's tree, so its drop was not measured apart. Its sign-off on run
+lane-gate-6 read SIGNOFF PASS with the same slack and drop checks passed,
+and its flat clock check read 117.0 ps of skew at SS, against the base's
+118.1 ps.

@@ -69,6 +69,33 @@ SLVT share              pass     29.0%
 utilisation             pass     lane 51.5%, top 34.6%
 ======================  =======  ==========================================
 
+Second revision
+---------------
+
+In the same clone, the second revision's lane (``make lane-eco`` on the
+clone's base lane) read SIGNOFF PASS, 29 passed, with 20 cells added, and
+the second revision's top (the base top's layout merged around the new
+lane) SIGNOFF PASS, 30 passed; both with ``--record``. Its own checks
+(``make CHECK REV=eco``, each run in the clone after the session that
+started them had ended):
+
+======================  =======  ==========================================
+check                   result   figure
+======================  =======  ==========================================
+idle power              pass     11.2% (7.582 of 67.927 mW)
+clock tree              fail     skew 117.0 ps (limit 100), insertion
+                                 513.6 ps at ``align_data[158]``, as in
+                                 the base
+flat timing             pass     setup +2.5 ps at SS, hold +2.3 ps at FF,
+                                 functional mode; shift met
+scan shift              pass     4 lane chains of 806 to 807 flops, 28 top
+                                 chains of 68 to 807
+four-state reset        pass     53 control output bits
+SLVT share              pass     29.1%
+utilisation             pass     lane 51.6%, top 34.6%
+lane clock watch        pass     both revisions, every run
+======================  =======  ==========================================
+
 What is left
 ------------
 

@@ -45,17 +45,54 @@ The clock tree check reads skew 100.5 ps against 100 ps, insertion
 496.3 ps at ``u_broadcast/bcast_data[10]``: ``align_data[158]`` is no
 longer the latest sink (lane-gate-6: 118.1 ps, 513.6 ps at that register),
 and what is left is the tree's own spread after the ECO's routes
-(lane-gate-3: 97.6 ps). Flat timing fails on the same setup path at
+(lane-gate-3: 97.6 ps).
+
+Read after the run at SS, the clock path to ``bcast_data[10]`` passes
+four balance buffers (``delaybuf_28`` to ``delaybuf_31``, 85 ps) and then
+``clkbuf_3_6_0_clk``, whose net reaches seven leaf buffers 37 to 63 um
+east of it over 222 um of route (113 um on M5, 60 on M6, 47 on M4), up to
+the north strip at y = 149 um and back: 92.8 ps of wire and 281 ps of
+slew at the leaf buffer's input. Below the leaf come one more balance
+buffer, the gate copy ``u_broadcast/u_bcast_gate/u_cell_1`` and two
+levels of its tree. The earliest sinks are bank 2's SRAM clock pins in
+lanes 0 and 1 (395.8 ps), 11 ps before the lanes' first registers. Flat timing fails on the same setup path at
 -2.0 ps; idle power reads 11.2% and scan shift passes. The other checks
 had not ended when this record was written.
+
+Cause of the slews at FF
+------------------------
+
+Read after the run (an OpenROAD session of the flow's own timing on this
+run's final database and the flow's final extraction, both corners
+loaded): ``u_load_path/u_aligner/place10308/A`` reads 330.9 ps at FF and
+304.0 ps at SS there too, the same as sign-off. Both read the kit's NLDM
+FF files, so different Liberty files are not the cause (the flow reads its
+own fast view of the buffer SRAMs, sign-off the typical one, and neither
+drives this net).
+
+The pins hang on one net, ``u_load_path/u_aligner/net10296``: a BUFx10
+(``place10309``) drives 81 loads of the aligner's offset distribution,
+43.1 fF of pin capacitance at SS and 61.2 fF at FF (the FF views' pins
+are heavier), plus 19.9 fF of wire. The wire alone takes 100.7 ps at SS
+to ``place10308/A``, and the setup path that fails,
+``align_offset[5]`` to ``dist_data[127]``, runs through it. In the
+second round the stage swapped ``place10309`` to SLVT for that path, read
+312.9 ps at the pin, within Liberty's 320 ps, and left the net whole,
+since its driver's path had 4.4 ps of setup (the stage splits such a net
+only with 40 ps). After the round's edits and route the pin read 330.9 ps.
+
+So the gap is one of the stage's known estimates after its edits, on a net
+whose slew is nearly all wire. The net's slew and the failing path have
+one cause, the 100 ps wire, and a split at the loads' centres takes it
+off the path. Run lane-gate-8 tries that rule.
 
 What is left
 ------------
 
 The half-way buffer mends the one register's slew without making it late.
-The ECO's timing at FF reads slews under sign-off's (15 pins over 320 ps
-that the stage's 300 ps did not name), and a second round's swaps can end
-a few ps short of sign-off on the aligner's distribution paths. Its figures
+The 15 slews at FF and the setup miss come from one net whose wire takes
+100.7 ps, which the stage left whole for its path's small slack (section
+above). Its figures
 were written to the clone's ``runs/signoff.csv`` and are not committed:
 run lane-gate-6 stays the signed-off database, and commit b4289df's ECO
 stays in the flow for the release run.

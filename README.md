@@ -61,8 +61,9 @@ commit b4289df's ECO stays in the flow.
 lane of the same clone, which reads SIGNOFF PASS, 29 passed (20 cells
 added, frozen met), and the second revision's top on lane-gate-6, which
 reads SIGNOFF PASS, 30 passed. The second revision's own checks on
-lane-gate-6 had not ended at this commit; its flat timing and idle power
-rows below are still clean-4's.
+lane-gate-6 read as the base's: flat timing +2.5 / +2.3 ps, idle power
+11.2%, scan shift, reset, SLVT share and utilisation pass, and the clock
+tree fails at 117.0 ps.
 
 The release run has not been done. One `make signoff` from a clean clone,
 started during this work, was stopped after 82 minutes in the lane's
@@ -108,7 +109,8 @@ latest commit.
 | second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 and the clone of lane-gate-6 |
 | second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6 |
 | second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +4.3 ps; hold +5.4 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, lane-gate-6 |
-| second revision: flat timing, idle power | 0 ps; at most 15% | setup -7.3 ps, hold -6.3 ps; 17.7% | `make check-flat-timing check-idle-power REV=eco`, clean-4 |
+| second revision: flat timing, idle power | 0 ps; at most 15% | setup +2.5 ps at SS, hold +2.3 ps at FF; 11.2% (7.582 of 67.927 mW) | `make check-flat-timing check-idle-power REV=eco`, lane-gate-6 |
+| second revision: clock skew through the hierarchy | 100 ps | **117.0 ps** | `make check-clock-tree REV=eco`, lane-gate-6 |
 | power at the workload, top | none | 159.0 mW with four lanes of 32.66 mW | sign-off, lane-gate-6 |
 
 Closed: the specification and review table, the Murphi models
