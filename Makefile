@@ -21,6 +21,8 @@ help:
 	@echo "eco-src          the second revision's sources, rtl/ and tb/ with eco/ applied"
 	@echo "check-lane-watch check-lane-watch-bad  lane write arbiter rules and load latency, both revisions"
 	@echo "check-lane-clock check-lane-clock-bad  lane clock gates against ungated lane copies, both revisions"
+	@echo "signoff          both levels of both revisions built, signed off and checked (SIGNOFF_FLAGS=--record records)"
+	@echo "release          the release bars on the four built configurations"
 
 # RUN FOLDERS
 # build/LEVEL-REV holds ORFS's results, logs, reports and objects, and a copy
@@ -178,9 +180,14 @@ OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-c
   check-slvt check-utilisation check-idle-power check-lane-clock
 
 # Each own check on its bad input, expected to fail.
-.PHONY: signoff test-own-checks
+.PHONY: signoff release test-own-checks
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
+
+# The release bars on the four built configurations, after `make signoff
+# SIGNOFF_FLAGS=--record` and the commit of runs/signoff.csv.
+release:
+	scripts/release.sh
 
 test-own-checks: check-scan-bad check-reset-x-bad test-levels check-idle-power-bad check-lane-clock-bad
 

@@ -14,8 +14,9 @@ source scripts/steps.sh
 # Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, is
 # still a miss here. Each run keeps its default folder under build/signoff,
 # where the top's levels check finds the lane's. SIGNOFF_FLAGS goes to every
-# run: the release run gives "--record --release", so that its own figures
-# go to runs/signoff.csv and the release bars apply.
+# run: the release build gives "--record", so that its figures go to
+# runs/signoff.csv. The release bars follow in runs of their own (make
+# release), since the sign-off command records nothing in a release run.
 signoff_level() {
   signoff run "signoff/$1.toml" -j "$2" ${SIGNOFF_FLAGS:-}
   tail -n 1 "$logs/$1.log" | grep -q "^SIGNOFF PASS"

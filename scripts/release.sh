@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# The release bars on the four configurations, once `make signoff
+# SIGNOFF_FLAGS=--record` has built them, recorded their figures in
+# runs/signoff.csv and that file has been committed. The sign-off command
+# records no figures in a release run ("CI and releases compare figures with
+# the record"), so the two are separate runs. Each release run writes to
+# build/release/NAME, so that the recorded runs under build/signoff, whose
+# lane runs the tops' levels checks read, stay as they are.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/release-logs
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+source scripts/steps.sh
+
+release_level() {
+  signoff run "signoff/$1.toml" -j "$2" --release --out "build/release/$1"
+  tail -n 1 "$logs/$1.log" | grep -q "^SIGNOFF PASS"
+}
+
+# The lanes side by side, then the tops.
+step mxu_lane release_level mxu_lane 6 &
+lane=$!
+step mxu_lane-eco release_level mxu_lane-eco 6
+record $?
+wait $lane
+record $?
+step mxu_top release_level mxu_top 6 &
+top=$!
+step mxu_top-eco release_level mxu_top-eco 6
+record $?
+wait $top
+record $?
+
+for name in mxu_lane mxu_top mxu_lane-eco mxu_top-eco; do
+  grep -h "^SIGNOFF" "$logs/$name.log" | sed "s/^/$name: /"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
