@@ -356,6 +356,19 @@ against 5 ps estimated, and the pin channel's registers ended 60 to 80 ps
 after the rest. In trial top-4 a net of the top's tree ran 212 ps round a
 buffer SRAM against 81 ps estimated.
 
+The tree builder's branch points fall on the buffer SRAMs, and
+legalisation moves such a buffer to the SRAM's nearest edge, which can be
+the side away from its loads. In run lane-gate-7 the buffer
+``clkbuf_3_6_0_clk`` stood on the east SRAM's west edge with its seven leaf
+buffers 37 to 63 um east, and its routed net ran 222 um by the north
+strip: 92.8 ps of wire at SS on the path of the level's latest registers.
+After the tree, a tree buffer whose line to its loads' centre crosses a
+buffer SRAM therefore goes to that centre, or to the nearest point outside
+a macro, and its one-load input net crosses in its place. On lane-gate-2's
+placement (trial tree-across-1) nine buffers moved, the balance's target
+fell from 475.7 to 464.1 ps with 743 balance buffers against 999, and the
+top's latest register at global route came 10.5 ps earlier.
+
 The budgets at SS with the 5% derate come from the tree stage, with
 placement parasitics. From the ``clk`` pin to a lane pin is about 180 ps
 (trial cts-top-6), and inside the lane 250 ps at the mean (run clean-4,
