@@ -369,3 +369,13 @@ views, so those figures are estimates.
      - clean
      - 602 ECO delay cells; idle power 11.2%; skew 100.5 ps
      - :doc:`lane-gate-7`
+   * - tree-across-1 (tree stage and global route of 209d8a4 on lane-gate-2's placement)
+     - 209d8a4
+     - global route
+     - -0.2
+     - not read
+     - -10.2 (scan enable, left for the ECO stage)
+     - 0
+     - not routed
+     - 743 balance buffers (lane-gate-3: 999); balance target 464.1 ps (475.7)
+     - :doc:`tree-across-1`
