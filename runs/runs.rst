@@ -379,3 +379,13 @@ views, so those figures are estimates.
      - not routed
      - 743 balance buffers (lane-gate-3: 999); balance target 464.1 ps (475.7)
      - :doc:`tree-across-1`
+   * - lane-gate-8 (ECO stage with the wire rule on lane-gate-3's route)
+     - 533a1de and runs/trials/lane-gate-8.diff
+     - ECO round 2, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 774 left by the first round's route
+     - 16 nets split
+     - :doc:`lane-gate-8`
