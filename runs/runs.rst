@@ -389,3 +389,13 @@ views, so those figures are estimates.
      - 774 left by the first round's route
      - 16 nets split
      - :doc:`lane-gate-8`
+   * - bank-step-1 (lane tree stage with a finer bank step, on the release build's placement)
+     - 72f2fcc and runs/trials/bank-step-1.diff
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 3
+     - not routed
+     - 142 balance buffers (139)
+     - :doc:`bank-step-1`
