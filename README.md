@@ -52,9 +52,27 @@ buffer half way from the leaf buffer. Run lane-gate-7
 (`runs/lane-gate-7.rst`) tried it on the same route: that register is no
 longer the latest and the skew reads 100.5 ps, the tree's own spread after
 the ECO's routes, but its sign-off failed by 2.0 ps of setup on one
-aligner path and on 15 aligner pins at FF up to 330.9 ps of slew, which the
-ECO's own timing did not show. Lane-gate-6 stays the signed-off database;
-commit b4289df's ECO stays in the flow.
+aligner path and on 15 aligner pins at FF up to 330.9 ps of slew. Both come
+from one aligner net whose wire takes 100.7 ps at SS, which the ECO left
+whole for its path's small slack; the flow's own timing on the final
+database reads the same 330.9 ps, so the Liberty files are not the cause.
+Run lane-gate-8 (`runs/lane-gate-8.rst`) split such nets, but its route
+stopped on a pin without an access point and the ECO's retry then stalled
+at 774 violations, so that rule is not in the flow. Lane-gate-6 stays the
+signed-off database; commit b4289df's ECO stays in the flow.
+
+What sets the skew was read on lane-gate-7 and the release build's lane.
+The top's latest registers stand behind a tree buffer that legalisation
+left on the far side of a buffer SRAM from its loads, whose net runs 222 um
+round the SRAM (92.8 ps of wire). Commit 209d8a4 moves such buffers to
+their loads: on lane-gate-2's placement (trial tree-across-1,
+`runs/tree-across-1.rst`) the balance target fell from 475.7 to 464.1 ps,
+with 743 balance buffers against 999, and the latest top register at
+global route came 10.5 ps earlier; it has not been routed. The earliest
+sinks are bank 2's clock pins in each lane, 11 ps before the lanes' first
+registers, since the balance's one step overshoots there; a finer step
+(trial bank-step-1, `runs/bank-step-1.rst`) worked but the lane's global
+route then overflowed by 3 over another bank, so it is not in the flow.
 
 `runs/signoff.csv` holds the figures that these runs recorded with
 `--record`: the base top and lane of lane-gate-6 and the second revision's
@@ -65,14 +83,22 @@ lane-gate-6 read as the base's: flat timing +2.5 / +2.3 ps, idle power
 11.2%, scan shift, reset, SLVT share and utilisation pass, and the clock
 tree fails at 117.0 ps.
 
-The release run has not been done. One `make signoff` from a clean clone,
-started during this work, was stopped after 82 minutes in the lane's
-detailed route by the kernel's out-of-memory killer, beside the ECO trials
-(a top's ECO route takes about 28 GB of the machine's 47 GB). A release
-run takes about 6.5 hours on this machine, most of it the top's detailed
-route (2 h 51 min at 12 threads in run lane-gate-3), and `make signoff
-SIGNOFF_FLAGS="--record --release"` records its figures and applies the
-release bars in the same pass.
+The release run is not done. A `make signoff` from a clean clone of commit
+533a1de (before the tree change of 209d8a4) was started with this work and
+was in the top's detailed route at this commit; a clean build takes about
+7 hours on this machine, the top's detailed route about 3 of them. Its
+lane reproduces clean-4's: signed off from that build with `signoff run
+--record`, `mxu_lane-base` reads SIGNOFF PASS, 28 passed (setup +4.5 ps,
+hold +1.4 ps) and `mxu_lane-eco` SIGNOFF PASS, 29 passed (setup +2.9 ps,
+20 cells added), the figures already in `runs/signoff.csv`. The run's own
+sign-off steps failed at once: it was started with
+`SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses
+("CI and releases compare figures with the record; write it in a run of
+your own"). The release procedure is now `make signoff
+SIGNOFF_FLAGS=--record`, the commit of `runs/signoff.csv`, then `make
+release`. That build's top tree already reads a balance target of 484.6 ps
+and a latest group of 517.0 ps at the tree stage (lane-gate-3: 475.7 and
+493.0 ps), so its skew through the hierarchy is not expected to pass.
 
 The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
 the base top (28 of 30 where the command's analysis does not set one
@@ -132,16 +158,17 @@ lane-gate-6, with their figures in `runs/signoff.csv`.
 Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
 lane-gate-6, one register behind its clock pin buffer; 100.5 ps on
 lane-gate-7 with the buffer half way from its leaf buffer, whose sign-off
-failed by 2.0 ps); the gap between the ECO's timing at FF and sign-off's
-slews; and the release run, one `make signoff`
-from a clean checkout with `SIGNOFF_FLAGS="--record --release"`, which
-takes about 6.5 hours and must not share the machine with another top's
-ECO route. Its clean build starts from synthesis, so its layout will differ
-from lane-gate-6's, which reused lane-gate-2's placement. Flat timing
-through the hierarchy and idle power stay in `signoff/pending` until that
-run measures them on both revisions. The ECO stage's retry after a pin
-without an access point (commits 019ef74 and a9df31d) has not been needed
-since and has not completed a run of its own.
+failed by 2.0 ps on the one net with a 100.7 ps wire); the tree change of
+commit 209d8a4, judged at global route only; the ECO stage's retry after a
+pin without an access point (commits 019ef74 and a9df31d), which first ran
+in lane-gate-8 and stalled at 774 violations; and the release: the clean
+build of 533a1de, its four sign-off runs with `--record` (the lanes' are
+done), the own checks on both revisions, and `make release`. Its clean
+build starts from synthesis, so its layout differs from lane-gate-6's,
+which reused lane-gate-2's placement, and its top tree stage already reads
+a later balance target. Flat timing through the hierarchy and idle power
+stay in `signoff/pending` until a clean build measures them on both
+revisions.
 The RTL is frozen at commit 632355c; the two changes since, to the lane's
 assertions and the lane clock gates, are listed with their reasons in the
 plan (RTL freeze). The design is about 38% over its planned size (see the
