@@ -23,18 +23,15 @@ release_level() {
 }
 
 # The lanes side by side, then the tops.
-step mxu_lane release_level mxu_lane 6 &
-lane=$!
-step mxu_lane-eco release_level mxu_lane-eco 6
-record $?
-wait $lane
-record $?
-step mxu_top release_level mxu_top 6 &
-top=$!
-step mxu_top-eco release_level mxu_top-eco 6
-record $?
-wait $top
-record $?
+for pair in "mxu_lane mxu_lane-eco" "mxu_top mxu_top-eco"; do
+  set -- $pair
+  step "$1" release_level "$1" 6 &
+  first=$!
+  step "$2" release_level "$2" 6
+  record $?
+  wait $first
+  record $?
+done
 
 for name in mxu_lane mxu_top mxu_lane-eco mxu_top-eco; do
   grep -h "^SIGNOFF" "$logs/$name.log" | sed "s/^/$name: /"
