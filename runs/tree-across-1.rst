@@ -62,6 +62,13 @@ only. Both hold misses are on scan-enable inputs of sequencer registers,
 which the flow's SDC leaves free and the ECO stage repairs on the routed
 level.
 
+The release build of commit 533a1de, a fresh placement from synthesis,
+has the same fault: run read-only on its tree-stage database, the step
+would move 8 tree buffers, ``clkbuf_3_6_0_clk`` 55.7 um and
+``clkbuf_3_7_0_clk`` 63.8 um to their loads. That build's balance read a
+target of 484.6 ps and ended with groups from 454.1 to 517.0 ps, 1,005
+balance buffers.
+
 What is left
 ------------
 
