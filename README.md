@@ -112,7 +112,7 @@ latest commit.
 |---|---|---|---|
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met (15, 16 and 20 in the bench's cases, 20 after a reset) | bench `test=reorder`, `test=resets` |
-| lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF; SIGNOFF PASS, 28 passed | sign-off, clean-4's lane in the clone of lane-gate-6 |
+| lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF; SIGNOFF PASS, 28 passed | sign-off, clean-4's lane in the clone of lane-gate-6, and the same figures on the release build of 533a1de |
 | lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-4 |
 | lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | met; worst clock pin 36.5 ps | sign-off, clean-4 |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | sign-off, clean-4 |
@@ -133,7 +133,7 @@ latest commit.
 | second revision: coverage and mutants, lane | 90%; 85% of 30, 70% of 20 control | 99.2% lines, 98.9% branches without exclusions; 27 of 30, 18 of 20 | `signoff/mxu_lane-eco.toml --only function` |
 | second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
 | second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 and the clone of lane-gate-6 |
-| second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6 |
+| second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6, and the same figures on the release build of 533a1de |
 | second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +4.3 ps; hold +5.4 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, lane-gate-6 |
 | second revision: flat timing, idle power | 0 ps; at most 15% | setup +2.5 ps at SS, hold +2.3 ps at FF; 11.2% (7.582 of 67.927 mW) | `make check-flat-timing check-idle-power REV=eco`, lane-gate-6 |
 | second revision: clock skew through the hierarchy | 100 ps | **117.0 ps** | `make check-clock-tree REV=eco`, lane-gate-6 |
