@@ -399,3 +399,13 @@ views, so those figures are estimates.
      - not routed
      - 142 balance buffers (139)
      - :doc:`bank-step-1`
+   * - release-1 (make signoff from a clean clone, in progress at this record)
+     - 533a1de
+     - lanes signed off; top in detailed route
+     - top at global route -0.7
+     - not read
+     - top at global route +10.0
+     - 0
+     - lanes clean
+     - lane 3,683.3 um2 cells, as clean-4; top 1,005 balance buffers
+     - :doc:`release-1`
