@@ -367,7 +367,12 @@ buffer SRAM therefore goes to that centre, or to the nearest point outside
 a macro, and its one-load input net crosses in its place. On lane-gate-2's
 placement (trial tree-across-1) nine buffers moved, the balance's target
 fell from 475.7 to 464.1 ps with 743 balance buffers against 999, and the
-top's latest register at global route came 10.5 ps earlier.
+top's latest register at global route came 10.5 ps earlier. On the release
+build's placement (trial tree-across-2) it took 373 balance buffers out,
+but the lane pins came 21.6 ps earlier with the lower target: the balance
+delays a lane pin until the lane's latest internal path, the slow view's
+``max_clock_tree_path``, meets the target, and the lanes' earliest sinks
+stand about 50 ps before that path.
 
 The budgets at SS with the 5% derate come from the tree stage, with
 placement parasitics. From the ``clk`` pin to a lane pin is about 180 ps

@@ -55,5 +55,8 @@ Findings
   ``make release`` runs the release bars in runs of their own.
 * The top's tree: the same tree buffers stand across the buffer SRAMs as in
   lane-gate-3 (record tree-across-1), and the balance target is 8.9 ps later
-  than lane-gate-3's, so the skew through the hierarchy is not expected to
-  meet 100 ps on this build.
+  than lane-gate-3's. At global route its top's latest register reads
+  386.9 ps against lane-gate-3's 388.5 ps and its lane pins 21.6 ps later
+  (record tree-across-2, same terms), so its skew through the hierarchy may
+  come out lower than lane-gate-3's 97.6 ps; that is read only once it is
+  routed.

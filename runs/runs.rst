@@ -409,3 +409,13 @@ views, so those figures are estimates.
      - lanes clean
      - lane 3,683.3 um2 cells, as clean-4; top 1,005 balance buffers
      - :doc:`release-1`
+   * - tree-across-2 (tree stage and global route of 209d8a4 on release-1's placement)
+     - 209d8a4
+     - global route
+     - +0.6
+     - not read
+     - +10.0
+     - 0
+     - not routed
+     - 632 balance buffers (release-1: 1,005); lane pins 21.6 ps earlier
+     - :doc:`tree-across-2`

@@ -74,7 +74,9 @@ What is left
 
 The top's latest registers come about 10 ps earlier against unchanged lane
 pins, and the spread of the balanced groups narrows from 51 to 35 ps, so
-the skew through the hierarchy (97.6 ps on lane-gate-3's route, 100.5 ps
-on lane-gate-7's) should fall by about that much. That is not measured:
-the change has not been routed, and the release build that was running
-beside this trial started before it.
+on this placement the skew through the hierarchy (97.6 ps on lane-gate-3's
+route, 100.5 ps on lane-gate-7's) should fall by about that much. That is
+not measured: the change has not been routed, and the release build that
+was running beside this trial started before it. On the release build's
+placement (trial tree-across-2) the lane pins came earlier with the
+target, and the estimated spread grew.

@@ -68,7 +68,12 @@ round the SRAM (92.8 ps of wire). Commit 209d8a4 moves such buffers to
 their loads: on lane-gate-2's placement (trial tree-across-1,
 `runs/tree-across-1.rst`) the balance target fell from 475.7 to 464.1 ps,
 with 743 balance buffers against 999, and the latest top register at
-global route came 10.5 ps earlier; it has not been routed. The earliest
+global route came 10.5 ps earlier. On the release build's placement
+(trial tree-across-2, `runs/tree-across-2.rst`) it took 373 balance
+buffers out and the top's registers 9 to 21 ps earlier, but the lane pins
+came 21.6 ps earlier too: the balance delays a lane pin until the lane's
+latest internal path meets the target, while the skew runs from the
+lanes' earliest sinks. Neither trial has been routed. The earliest
 sinks are bank 2's clock pins in each lane, 11 ps before the lanes' first
 registers, since the balance's one step overshoots there; a finer step
 (trial bank-step-1, `runs/bank-step-1.rst`) worked but the lane's global
@@ -96,9 +101,10 @@ sign-off steps failed at once: it was started with
 ("CI and releases compare figures with the record; write it in a run of
 your own"). The release procedure is now `make signoff
 SIGNOFF_FLAGS=--record`, the commit of `runs/signoff.csv`, then `make
-release`. That build's top tree already reads a balance target of 484.6 ps
-and a latest group of 517.0 ps at the tree stage (lane-gate-3: 475.7 and
-493.0 ps), so its skew through the hierarchy is not expected to pass.
+release`. At that build's global route its top's latest register reads
+about as lane-gate-3's and its lane pins 21.6 ps later (trial
+tree-across-2), so its skew through the hierarchy may read lower than
+lane-gate-3's; it has not been measured yet.
 
 The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
 the base top (28 of 30 where the command's analysis does not set one
@@ -165,8 +171,7 @@ in lane-gate-8 and stalled at 774 violations; and the release: the clean
 build of 533a1de, its four sign-off runs with `--record` (the lanes' are
 done), the own checks on both revisions, and `make release`. Its clean
 build starts from synthesis, so its layout differs from lane-gate-6's,
-which reused lane-gate-2's placement, and its top tree stage already reads
-a later balance target. Flat timing through the hierarchy and idle power
+which reused lane-gate-2's placement. Flat timing through the hierarchy and idle power
 stay in `signoff/pending` until a clean build measures them on both
 revisions.
 The RTL is frozen at commit 632355c; the two changes since, to the lane's
