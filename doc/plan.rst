@@ -362,9 +362,10 @@ the side away from its loads. In run lane-gate-7 the buffer
 ``clkbuf_3_6_0_clk`` stood on the east SRAM's west edge with its seven leaf
 buffers 37 to 63 um east, and its routed net ran 222 um by the north
 strip: 92.8 ps of wire at SS on the path of the level's latest registers.
-After the tree, a tree buffer whose line to its loads' centre crosses a
-buffer SRAM therefore goes to that centre, or to the nearest point outside
-a macro, and its one-load input net crosses in its place. On lane-gate-2's
+A step after the tree (``MXU_CTS_ACROSS_MACROS``, off by default) moves a
+tree buffer whose line to its loads' centre crosses a buffer SRAM to that
+centre, or to the nearest point outside a macro, and its one-load input net
+crosses in its place. On lane-gate-2's
 placement (trial tree-across-1) nine buffers moved, the balance's target
 fell from 475.7 to 464.1 ps with 743 balance buffers against 999, and the
 top's latest register at global route came 10.5 ps earlier. On the release
@@ -372,7 +373,8 @@ build's placement (trial tree-across-2) it took 373 balance buffers out,
 but the lane pins came 21.6 ps earlier with the lower target: the balance
 delays a lane pin until the lane's latest internal path, the slow view's
 ``max_clock_tree_path``, meets the target, and the lanes' earliest sinks
-stand about 50 ps before that path.
+stand about 50 ps before that path. The step stays off until the lanes are
+balanced by the middle of their internal paths rather than the latest.
 
 The budgets at SS with the 5% derate come from the tree stage, with
 placement parasitics. From the ``clk`` pin to a lane pin is about 180 ps

@@ -179,4 +179,10 @@ proc mxu_clock_across_macros {} {
 }
 
 mxu_clock_to_spine
-mxu_clock_across_macros
+# Off unless MXU_CTS_ACROSS_MACROS is 1: on the release build's placement
+# (trial tree-across-2) the lower balance target also left the lane pins
+# 21.6 ps earlier, and the skew through the hierarchy runs from the lanes'
+# earliest sinks.
+if {[info exists ::env(MXU_CTS_ACROSS_MACROS)] && $::env(MXU_CTS_ACROSS_MACROS)} {
+  mxu_clock_across_macros
+}

@@ -35,10 +35,13 @@ export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
 # The lanes' latest internal clock path comes from their slow view, and
-# tree buffers that legalisation puts in a channel leave it, a tree buffer
-# that legalisation puts on the far side of a buffer SRAM from its loads
-# goes to them (flow/mxu_top/clock_spine.tcl), and clock gates move beside
-# the root buffers of their own trees.
+# tree buffers that legalisation puts in a channel leave it, and clock
+# gates move beside the root buffers of their own trees. A tree buffer that
+# legalisation puts on the far side of a buffer SRAM from its loads can go
+# to them (MXU_CTS_ACROSS_MACROS = 1, flow/mxu_top/clock_spine.tcl), which
+# is off: it lowers the top's latency and balance buffers, but with the
+# lower target the balance also leaves the lanes earlier (trial
+# tree-across-2), and the skew through the hierarchy is the open target.
 export MXU_CTS_BLOCK_LIBS = $(MXU_LANE_RESULTS)/mxu_lane_slow.lib
 export MXU_CTS_SPINE_BLOCK = mxu_lane
 export MXU_CTS_TRUNK = $(MXU_FLOW)/mxu_top/clock_trunk.tcl

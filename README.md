@@ -64,8 +64,9 @@ signed-off database; commit b4289df's ECO stays in the flow.
 What sets the skew was read on lane-gate-7 and the release build's lane.
 The top's latest registers stand behind a tree buffer that legalisation
 left on the far side of a buffer SRAM from its loads, whose net runs 222 um
-round the SRAM (92.8 ps of wire). Commit 209d8a4 moves such buffers to
-their loads: on lane-gate-2's placement (trial tree-across-1,
+round the SRAM (92.8 ps of wire). A step after the tree (commit 209d8a4,
+`MXU_CTS_ACROSS_MACROS`, off by default) moves such buffers to their
+loads: on lane-gate-2's placement (trial tree-across-1,
 `runs/tree-across-1.rst`) the balance target fell from 475.7 to 464.1 ps,
 with 743 balance buffers against 999, and the latest top register at
 global route came 10.5 ps earlier. On the release build's placement
@@ -73,7 +74,8 @@ global route came 10.5 ps earlier. On the release build's placement
 buffers out and the top's registers 9 to 21 ps earlier, but the lane pins
 came 21.6 ps earlier too: the balance delays a lane pin until the lane's
 latest internal path meets the target, while the skew runs from the
-lanes' earliest sinks. Neither trial has been routed. The earliest
+lanes' earliest sinks. Neither trial has been routed, and the step stays
+off until the lanes are balanced by the middle of their internal paths. The earliest
 sinks are bank 2's clock pins in each lane, 11 ps before the lanes' first
 registers, since the balance's one step overshoots there; a finer step
 (trial bank-step-1, `runs/bank-step-1.rst`) worked but the lane's global
@@ -89,10 +91,12 @@ lane-gate-6 read as the base's: flat timing +2.5 / +2.3 ps, idle power
 tree fails at 117.0 ps.
 
 The release run is not done. A `make signoff` from a clean clone of commit
-533a1de (before the tree change of 209d8a4) was started with this work and
-was in the top's detailed route at this commit; a clean build takes about
-7 hours on this machine, the top's detailed route about 3 of them. Its
-lane reproduces clean-4's: signed off from that build with `signoff run
+533a1de was started with this work (run release-1, `runs/release-1.rst`)
+and was in the top's detailed route at this commit. Since 533a1de, what the
+build reads has changed only in comments and in the tree step, which is
+off, so this commit should build release-1's layout; no build has checked
+that. A clean build takes about 7 hours on this machine, the top's
+detailed route about 3 of them. Its lane reproduces clean-4's: signed off from that build with `signoff run
 --record`, `mxu_lane-base` reads SIGNOFF PASS, 28 passed (setup +4.5 ps,
 hold +1.4 ps) and `mxu_lane-eco` SIGNOFF PASS, 29 passed (setup +2.9 ps,
 20 cells added), the figures already in `runs/signoff.csv`. The run's own
@@ -164,8 +168,9 @@ lane-gate-6, with their figures in `runs/signoff.csv`.
 Open: the clock skew through the hierarchy (118.1 ps against 100 ps on
 lane-gate-6, one register behind its clock pin buffer; 100.5 ps on
 lane-gate-7 with the buffer half way from its leaf buffer, whose sign-off
-failed by 2.0 ps on the one net with a 100.7 ps wire); the tree change of
-commit 209d8a4, judged at global route only; the ECO stage's retry after a
+failed by 2.0 ps on the one net with a 100.7 ps wire); the balance of the
+lane pins by their latest internal path, which leaves the lanes' earliest
+sinks about 50 ps before it; the ECO stage's retry after a
 pin without an access point (commits 019ef74 and a9df31d), which first ran
 in lane-gate-8 and stalled at 774 violations; and the release: the clean
 build of 533a1de, its four sign-off runs with `--record` (the lanes' are
