@@ -23,12 +23,16 @@ proc mxu_clock_driver {iterm} {
   }
 }
 
-# The latest clock path inside a hardened block, from its slow view.
+# The latest clock path inside a hardened block, from its slow view. With
+# MXU_CTS_BLOCK_LATENCY = middle, the middle of its earliest and latest
+# paths: the balance then places the block's sinks round the target rather
+# than below it (trial tree-across-3).
 proc mxu_block_latency {master} {
   set latency 0.0
   if {![info exists ::env(MXU_CTS_BLOCK_LIBS)]} {
     return $latency
   }
+  set earliest ""
   foreach file $::env(MXU_CTS_BLOCK_LIBS) {
     set stream [open $file]
     set text [read $stream]
@@ -39,6 +43,15 @@ proc mxu_block_latency {master} {
     foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
       set latency [expr {max($latency, $value)}]
     }
+    foreach {match value} [regexp -all -inline {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
+      set earliest [expr {$earliest eq "" ? $value : min($earliest, $value)}]
+    }
+  }
+  if {[info exists ::env(MXU_CTS_BLOCK_LATENCY)] && $::env(MXU_CTS_BLOCK_LATENCY) eq "middle"} {
+    if {$earliest eq ""} {
+      error "mxu_block_latency: no min_clock_tree_path for $master"
+    }
+    return [expr {($latency + $earliest) / 2.0}]
   }
   return $latency
 }
