@@ -47,7 +47,8 @@ proc mxu_block_latency {master} {
       set earliest [expr {$earliest eq "" ? $value : min($earliest, $value)}]
     }
   }
-  if {[info exists ::env(MXU_CTS_BLOCK_LATENCY)] && $::env(MXU_CTS_BLOCK_LATENCY) eq "middle"} {
+  # A macro without a view here (an SRAM) has no internal clock path.
+  if {[info exists ::env(MXU_CTS_BLOCK_LATENCY)] && $::env(MXU_CTS_BLOCK_LATENCY) eq "middle" && $latency > 0} {
     if {$earliest eq ""} {
       error "mxu_block_latency: no min_clock_tree_path for $master"
     }
