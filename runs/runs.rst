@@ -421,11 +421,11 @@ views, so those figures are estimates.
      - :doc:`tree-across-2`
    * - tree-across-3 (tree step and lanes balanced by the middle of their paths, on release-1's placement)
      - a946a74 with both settings on
-     - tree stage, running at this record
+     - tree stage; global route running at this record
      - not read
      - not read
      - not read
      - not read
      - not routed
-     - lanes read at 405.1 ps by the trunk (430.8)
+     - 636 balance buffers (release-1: 1,005); top registers 21 ps earlier, lanes unchanged
      - :doc:`tree-across-3`

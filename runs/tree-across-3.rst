@@ -12,8 +12,9 @@ pins earlier.
 State at this record
 --------------------
 
-The trial was still in its tree stage when this record was written, so
-nothing below decides anything yet.
+The tree stage ended (636 balance buffers, against 632 in tree-across-2
+and 1,005 in release-1); the global route was running when this record
+was written.
 
 * A first start stopped in the tree stage: the middle latency raised an
   error for the buffer SRAMs, which have no block view. The next commit
@@ -23,5 +24,23 @@ nothing below decides anything yet.
 * The balance's first rounds read as tree-across-2's, but for four more
   buffers kept in the second round (217 against 213).
 
-Its tree-stage and global-route figures are to be compared with
-tree-across-2's and release-1's in the same terms.
+Read after the tree stage on each tree-stage database, with placement
+parasitics and no derate (so the three compare with each other only):
+
+==============================  ==========  ===============  ==============
+figure                          release-1   tree-across-2    this trial
+==============================  ==========  ===============  ==============
+top registers' latest clock     518.6 ps    497.5 ps         497.5 ps
+top registers' mean clock       483.4 ps    459.6 ps         459.6 ps
+lane clock pins                 258.3 to    235.9 to         258.3 to
+                                260.6 ps    238.2 ps         260.6 ps
+top's latest less earliest      260.3 ps    261.6 ps         239.2 ps
+lane pin
+==============================  ==========  ===============  ==============
+
+With both settings the top's registers come 21 ps earlier and the lanes
+stay where release-1 has them, so the estimated gap that the skew through
+the hierarchy follows is about 21 ps narrower. The global route, the
+detailed route and the flat clock check are still to read it; the
+tree-stage estimates of earlier trials moved by up to 30 ps at global
+route.

@@ -76,8 +76,12 @@ came 21.6 ps earlier too: the balance delays a lane pin until the lane's
 latest internal path meets the target, while the skew runs from the
 lanes' earliest sinks. Neither trial has been routed, and the step stays
 off until the lanes are balanced by the middle of their internal paths:
-`MXU_CTS_BLOCK_LATENCY = middle` (off by default) does that, and trial
-tree-across-3, both on, was in its tree stage at this commit. The earliest
+`MXU_CTS_BLOCK_LATENCY = middle` (off by default) does that. With both on
+(trial tree-across-3, `runs/tree-across-3.rst`), the tree stage on
+release-1's placement reads the top's registers 21 ps earlier with the
+lanes where release-1 has them, about 21 ps off the gap that the skew
+follows, and 636 balance buffers against 1,005; its global route was
+running at this commit. The earliest
 sinks are bank 2's clock pins in each lane, 11 ps before the lanes' first
 registers, since the balance's one step overshoots there; a finer step
 (trial bank-step-1, `runs/bank-step-1.rst`) worked but the lane's global
