@@ -5,6 +5,10 @@ REV ?= base
 RTL ?= rtl
 BUILD ?= build
 NUM_CORES ?= 8
+# Threads of the detailed router and of the ECO stage's routes, where a level
+# runs alone (make signoff); unset, each level keeps its own setting. The
+# router's result does not depend on the count (run drt-threads-1).
+DRT_THREADS ?=
 
 # The platform's own list, and DFFHQx4, which has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -21,7 +25,8 @@ help:
 	@echo "eco-src          the second revision's sources, rtl/ and tb/ with eco/ applied"
 	@echo "check-lane-watch check-lane-watch-bad  lane write arbiter rules and load latency, both revisions"
 	@echo "check-lane-clock check-lane-clock-bad  lane clock gates against ungated lane copies, both revisions"
-	@echo "signoff          both levels of both revisions built, signed off and checked (SIGNOFF_FLAGS=--record records)"
+	@echo "signoff          both levels of both revisions built, signed off and checked (SIGNOFF_FLAGS=--record records,"
+	@echo "                 SIGNOFF_RELEASE=1 adds each configuration's release bars once it is recorded)"
 	@echo "release          the release bars on the four built configurations"
 
 # RUN FOLDERS
@@ -37,7 +42,8 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(call run,$(1)) FLOW_VARIANT=$(REV) \
   RESULTS_DIR=$(call run,$(1))/results LOG_DIR=$(call run,$(1))/logs \
   REPORTS_DIR=$(call run,$(1))/reports OBJECTS_DIR=$(call run,$(1))/objects \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE)
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PYTHON_EXE=$(PYTHON_EXE) \
+  $(if $(DRT_THREADS),MXU_DRT_THREADS=$(DRT_THREADS))
 endef
 
 define sync
@@ -182,10 +188,11 @@ OWN_CHECKS = check-scan check-reset-x check-flat-timing check-clock-tree check-c
 # Each own check on its bad input, expected to fail.
 .PHONY: signoff release test-own-checks
 signoff:
-	OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
+	OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE="$(SIGNOFF_RELEASE)" scripts/signoff.sh
 
 # The release bars on the four built configurations, after `make signoff
-# SIGNOFF_FLAGS=--record` and the commit of runs/signoff.csv.
+# SIGNOFF_FLAGS=--record`; `make signoff SIGNOFF_FLAGS=--record
+# SIGNOFF_RELEASE=1` runs each as soon as its configuration is recorded.
 release:
 	scripts/release.sh
 

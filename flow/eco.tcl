@@ -974,6 +974,11 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
         $net setNonDefaultRule NULL
       }
     }
+    # The ECO's routes take the router's thread count where the level sets
+    # one (MXU_DRT_THREADS); the result does not depend on it.
+    if {[info exists ::env(MXU_DRT_THREADS)] && $::env(MXU_DRT_THREADS) ne ""} {
+      set_thread_count $::env(MXU_DRT_THREADS)
+    }
     # PIN ACCESS
     # The router can stop before its first pass on a pin of an untouched net
     # that it finds without an access point (DRT-1231). That net's wires are

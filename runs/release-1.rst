@@ -5,7 +5,7 @@ Run release-1
 commit 533a1de, with ``build/`` a link to an empty folder outside the
 clone, started where the locked limits are present. The project's other
 runs shared the machine with it (up to 15 threads). This record was written
-while its top was in detailed routing; what follows that is not here.
+while its top was in detailed routing.
 
 Steps so far
 ------------
@@ -60,3 +60,15 @@ Findings
   (record tree-across-2, same terms), so its skew through the hierarchy may
   come out lower than lane-gate-3's 97.6 ps; that is read only once it is
   routed.
+
+End
+---
+
+The run did not end. The machine that held its clone and build folder was
+replaced between sessions, with the run still in the top's detailed route
+(7 violations left at about 15:12, then the top's ECO stage, GDS, the
+tops' sign-off and the own checks), and nothing of its build is left. The
+lanes' figures above were read before that. The tops were never signed off
+from this build and ``make release`` never ran on it. A session's runs end
+with it, so a clean build has to end inside one session: run release-2
+(``runs/release-2.rst``) started again from an empty build.

@@ -399,9 +399,9 @@ views, so those figures are estimates.
      - not routed
      - 142 balance buffers (139)
      - :doc:`bank-step-1`
-   * - release-1 (make signoff from a clean clone, in progress at this record)
+   * - release-1 (make signoff from a clean clone; lost with the machine in the top's detailed route)
      - 533a1de
-     - lanes signed off; top in detailed route
+     - lanes signed off; top in detailed route, not ended
      - top at global route -0.7
      - not read
      - top at global route +10.0

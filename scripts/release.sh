@@ -16,11 +16,7 @@ passed=0
 failed=0
 
 source scripts/steps.sh
-
-release_level() {
-  signoff run "signoff/$1.toml" -j "$2" --release --out "build/release/$1"
-  tail -n 1 "$logs/$1.log" | grep -q "^SIGNOFF PASS"
-}
+source scripts/release_level.sh
 
 # The lanes side by side, then the tops.
 for pair in "mxu_lane mxu_lane-eco" "mxu_top mxu_top-eco"; do
