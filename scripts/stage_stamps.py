@@ -6,8 +6,11 @@ import pathlib
 
 import yaml
 
+# The router's thread count is left out with the others: its result does
+# not depend on it (run drt-threads-1), so that a level routed by make
+# signoff at 15 threads is not routed again at its own count.
 IGNORED = {"NUM_CORES", "KEEP_VARS", "OPENROAD_ARGS", "OPENROAD_CMD", "OPENROAD_NO_EXIT_CMD",
-           "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL"}
+           "OPENROAD_GUI_CMD", "MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MXU_DRT_THREADS"}
 
 # Settings of our own, by stage
 OWN_PREFIXES = {"floorplan": ("MXU_FP_",), "place": ("MXU_SCAN_",), "cts": ("MXU_SDC", "MXU_CTS_"), "grt": ("MXU_GRT_",),
