@@ -419,13 +419,33 @@ views, so those figures are estimates.
      - not routed
      - 632 balance buffers (release-1: 1,005); lane pins 21.6 ps earlier
      - :doc:`tree-across-2`
-   * - tree-across-3 (tree step and lanes balanced by the middle of their paths, on release-1's placement)
-     - a946a74 with both settings on
-     - tree stage; global route running at this record
+   * - tree-across-3 (tree step and lanes balanced by the middle of their paths, on release-1's placement, again on release-2's)
+     - bb0e540 with both settings on
+     - global route; detailed route running at this record
+     - +0.7 at global route
      - not read
-     - not read
-     - not read
-     - not read
+     - +10.0 at global route
+     - 0
      - not routed
-     - 636 balance buffers (release-1: 1,005); top registers 21 ps earlier, lanes unchanged
+     - 636 balance buffers (release-2: 1,005); spread through the hierarchy at global route 65.4 ps against 89.5 ps
      - :doc:`tree-across-3`
+   * - release-2 (make signoff from a clean clone; stopped at the top's detailed route)
+     - bb0e540
+     - lanes of both revisions signed off and through the release bars; top at global route
+     - lane +4.5; top at global route -0.7
+     - 0 (lane)
+     - lane +1.4; top at global route +10.0
+     - 0
+     - lanes clean
+     - lane as clean-4; top 1,005 balance buffers, as release-1
+     - :doc:`release-2`
+   * - drt-threads-1 (the lane's detailed route again at 7 threads)
+     - bb0e540
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after eight passes, as at 8 threads
+     - the same database, byte for byte, as release-2's at 8 threads
+     - :doc:`drt-threads-1`

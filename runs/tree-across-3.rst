@@ -5,16 +5,20 @@ The top's tree stage and global route on the placement of run release-1,
 with the step across the buffer SRAMs on (``MXU_CTS_ACROSS_MACROS = 1``)
 and the lanes balanced by the middle of their internal clock paths
 (``MXU_CTS_BLOCK_LATENCY = middle``, commits 39942be and a946a74),
-in a scratch clone at 2 threads beside release-1's detailed route. It
-follows from trial tree-across-2, where the lower target left the lane
-pins earlier.
+It follows from trial tree-across-2, where the lower target left the lane
+pins earlier. Its first run, in a scratch clone beside release-1's
+detailed route, reached the tree stage; its global route was lost with the
+machine. It was run again on the placement of run release-2, which is
+release-1's (the same build repeats), at 4 threads, and from its global
+route on to GDS with the machine to itself (15 router threads).
 
-State at this record
---------------------
+Tree stage
+----------
 
-The tree stage ended (636 balance buffers, against 632 in tree-across-2
-and 1,005 in release-1); the global route was running when this record
-was written.
+The tree stage ended with 636 balance buffers, against 632 in
+tree-across-2 and 1,005 in release-1 (36 min, against 39 min for
+release-2's tree stage on the same placement; the second run repeated the
+first's rounds and count).
 
 * A first start stopped in the tree stage: the middle latency raised an
   error for the buffer SRAMs, which have no block view. The next commit
@@ -44,3 +48,45 @@ the hierarchy follows is about 21 ps narrower. The global route, the
 detailed route and the flat clock check are still to read it; the
 tree-stage estimates of earlier trials moved by up to 30 ps at global
 route.
+
+Global route
+------------
+
+Read on each global-route database with global-route parasitics, at the
+slow corner and with no derate (a scratch script: the latest rising edge at
+every top register and SRAM clock pin, and at each lane's clock pin). The
+lanes' own paths come from their slow view: 178.3 ps to the earliest
+sink, 229.7 ps to the latest. The spread is the latest of the top's sinks
+and the lanes' latest, less the earliest of the top's sinks and the lanes'
+earliest, so it estimates the skew through the hierarchy before the
+derate.
+
+=============================  ==============  ==============
+figure                         release-2       this trial
+                               (settings off)  (both on)
+=============================  ==============  ==============
+top registers, earliest        444.6 ps        423.6 ps
+top registers, latest          521.0 ps        489.0 ps
+top registers, mean            473.1 ps        456.6 ps
+buffer SRAM clock pins         482.0, 482.3    475.9, 471.1
+lane clock pins                253.2 to        255.6 to
+                               256.6 ps        256.7 ps
+lanes' earliest sink           431.5 ps        433.9 ps
+lanes' latest sink             486.3 ps        486.4 ps
+spread through the hierarchy   89.5 ps         65.4 ps
+overflow                       0               0
+wire length                    675,566 um      665,709 um
+cells                          53,919          53,062
+setup after repair (SS)        -0.7 ps         +0.7 ps
+                               (st_data[216])  (u_regs)
+hold after repair (FF)         +10.0 ps,       +10.0 ps,
+                               881 buffers     840 buffers
+=============================  ==============  ==============
+
+Every figure is as good or better with both settings: the spread is
+24.1 ps narrower, with 369 fewer balance buffers and 41 fewer hold
+buffers, 857 fewer cells, 1.5% less wire and setup met. The latest sink
+is now a top register (an aligner register at 489.0 ps) 2.6 ps after the
+lanes' latest, and the earliest a store-collect counter at 423.6 ps.
+Earlier trials' estimates moved by up to 30 ps between global route and
+sign-off, so the detailed route and the flat check decide.

@@ -210,8 +210,8 @@ Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
 | `make check-lane-clock` | both revisions' benches with every gated lane compared, cycle by cycle, with a copy of itself on the free-running clock; `check-lane-clock-bad` runs it on eight broken enables |
 | `make check-lane-watch` | both revisions' benches with a watcher on every lane's write arbiter and load port, and the load latency from port register to bank write; `check-lane-watch-bad` runs it on broken arbiters |
 | `make views` | the hand-off views of revision `REV` (`base` by default) in `build/views-REV`: both GDS, the lane's LEF and Liberty at SS, TT and FF, both netlists, SPEF at each corner (one extraction, since the kit has one rules model) and the SDC of each mode; stops on a missing input |
-| `make signoff` | both levels of both revisions from a clean build to GDS, the sign-off command on all four and the project's own checks on each revision (about 7 hours on this machine, outside CI); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make release` | after `make signoff SIGNOFF_FLAGS=--record` and the commit of `runs/signoff.csv`: `signoff run --release` on the four built configurations, each in `build/release/NAME` (the sign-off command records nothing in a release run) |
+| `make signoff` | both levels of both revisions from a clean build to GDS, the sign-off command on all four and the project's own checks on each revision (outside CI; see Status for its time); each level's detailed router runs alone at 15 threads; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds each configuration's release run (`signoff run --release`, in `build/release/NAME`) as soon as that configuration is recorded |
+| `make release` | the same release runs on the four built configurations afterwards, for a build that `make signoff` recorded without `SIGNOFF_RELEASE=1` (the sign-off command records nothing in a release run) |
 | `make test-own-checks` | each of the project's own checks on its bad input, each expected to fail |
 | `make test-checks` | each flow check on its bad input, each expected to fail |
 | `make model` | the Murphi models of the load return path and the sequencer |
