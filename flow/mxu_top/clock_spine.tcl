@@ -179,8 +179,9 @@ proc mxu_clock_across_macros {} {
 }
 
 mxu_clock_to_spine
-# Off unless MXU_CTS_ACROSS_MACROS is 1: on the release build's placement
-# (trial tree-across-2) the lower balance target also left the lane pins
+# Only where MXU_CTS_ACROSS_MACROS is 1, which the top sets together with
+# MXU_CTS_BLOCK_LATENCY = middle: alone, on the release build's placement
+# (trial tree-across-2), the lower balance target also left the lane pins
 # 21.6 ps earlier, and the skew through the hierarchy runs from the lanes'
 # earliest sinks.
 if {[info exists ::env(MXU_CTS_ACROSS_MACROS)] && $::env(MXU_CTS_ACROSS_MACROS)} {

@@ -34,14 +34,20 @@ export MXU_SCAN_CHAINS = {clk 16 11} {ring_clk 27 1}
 export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
-# The lanes' latest internal clock path comes from their slow view, and
-# tree buffers that legalisation puts in a channel leave it, and clock
-# gates move beside the root buffers of their own trees. A tree buffer that
-# legalisation puts on the far side of a buffer SRAM from its loads can go
-# to them (MXU_CTS_ACROSS_MACROS = 1, flow/mxu_top/clock_spine.tcl), which
-# is off: it lowers the top's latency and balance buffers, but with the
-# lower target the balance also leaves the lanes earlier (trial
-# tree-across-2), and the skew through the hierarchy is the open target.
+# The lanes' internal clock paths come from their slow view, tree buffers
+# that legalisation puts in a channel leave it, and clock gates move beside
+# the root buffers of their own trees. A tree buffer that legalisation puts
+# on the far side of a buffer SRAM from its loads goes to them
+# (MXU_CTS_ACROSS_MACROS, flow/mxu_top/clock_spine.tcl), and each lane is
+# balanced by the middle of its earliest and latest internal paths
+# (MXU_CTS_BLOCK_LATENCY, flow/clock_balance.tcl). Alone, the first left
+# the lanes earlier with the lower target (trial tree-across-2). Together,
+# on release-2's placement (trial tree-across-3), the spread through the
+# hierarchy at global route read 65.4 ps against release-2's 89.5 ps, with
+# 636 balance buffers against 1,005, and the clock check on its detailed
+# route 61.5 ps (limit 100 ps).
+export MXU_CTS_ACROSS_MACROS = 1
+export MXU_CTS_BLOCK_LATENCY = middle
 export MXU_CTS_BLOCK_LIBS = $(MXU_LANE_RESULTS)/mxu_lane_slow.lib
 export MXU_CTS_SPINE_BLOCK = mxu_lane
 export MXU_CTS_TRUNK = $(MXU_FLOW)/mxu_top/clock_trunk.tcl
