@@ -90,3 +90,27 @@ is now a top register (an aligner register at 489.0 ps) 2.6 ps after the
 lanes' latest, and the earliest a store-collect counter at 423.6 ps.
 Earlier trials' estimates moved by up to 30 ps between global route and
 sign-off, so the detailed route and the flat check decide.
+
+Detailed route
+--------------
+
+Routed from that global route with the machine to itself at 15 router
+threads: clean after eight passes (26,480, 7,571, 5,911, 333, 8, 1, 1 and
+0 violations), in 1 h 25 min with its pin access (18:26 to 19:51). Clean-4's
+top took about 2 h 40 min at 12 threads with other runs beside it.
+
+The project's clock check (``make check-clock-tree``, flat, at SS with the
+SDC's derates) on that route, before the ECO stage, with a netlist and an
+extraction of ``5_2_route.odb`` written by a scratch script and release-2's
+routed lane:
+
+::
+
+   clk: 21415 sinks, insertion 477.0 ps at u_lane0/u_bqueue/port_data[41]$_DFF_P_/CLK, skew 61.5 ps from u_regs/counter[1][24]$_SDFFCE_PN0P_/CLK
+   ring_clk: 68 sinks, insertion 90.8 ps at u_reset/u_ring_sync/first_stage$_SDFF_PN0_/CLK, skew 5.2 ps from u_ring_node/ring_out_data[11]$_SDFF_PP0_/CLK
+   PASS clock_tree: clk insertion 477.0 ps, skew 61.5 ps; ring_clk insertion 90.8 ps, skew 5.2 ps (limits 595 and 100 ps)
+
+The top's own sinks span 415.5 to 474.1 ps, the lanes' 417.5 ps (bank 2's
+write clock in lane 2) to 477.0 ps. Against lane-gate-6's 118.1 ps and
+lane-gate-3's 97.6 ps, the skew is about 36 ps narrower than the best
+routed top so far. Both settings are on in the flow from commit c65370b.
