@@ -114,3 +114,70 @@ The top's own sinks span 415.5 to 474.1 ps, the lanes' 417.5 ps (bank 2's
 write clock in lane 2) to 477.0 ps. Against lane-gate-6's 118.1 ps and
 lane-gate-3's 97.6 ps, the skew is about 36 ps narrower than the best
 routed top so far. Both settings are on in the flow from commit c65370b.
+
+ECO stage and final database
+----------------------------
+
+The ECO stage of commit bb0e540 ran on that route at 8 threads in
+50 minutes (19:51 to 20:41), and the GDS and final report in 5 more. It
+swapped 156 and then 15 cells for setup, split nets, and put in hold
+buffers; its own view after the second round read worst setup -1.6 ps and
+worst hold +3.0 ps, short of its 5 ps setup margin. The project's own
+checks on the final database, with release-2's routed lane:
+
+==========================  =============================================
+check                       result
+==========================  =============================================
+``check-clock-tree``        PASS: skew 60.2 ps, insertion 477.9 ps
+                            (limits 100 and 595 ps); ring clock 5.2 ps,
+                            90.8 ps
+``check-flat-timing``       FAIL: setup -3.6 ps at SS in the functional
+                            mode, ``u_load_path/u_aligner/align_offset[3]``
+                            to ``dist_data[177]``; hold +5.6 ps at FF;
+                            shift mode met (+464.7 / +8.7 ps)
+``check-clock-slew``        PASS (no SDC sets a clock-path limit)
+``check-slvt``              PASS: 29.1% in all, 31.1% lane, 25.1% top
+``check-utilisation``       PASS
+==========================  =============================================
+
+The aligner path that misses is the one that the ECO stage swapped ten
+cells on to SLVT (``eco: setup ...dist_data[177]``) without closing it.
+The skew target, open on every routed top so far, is met on this layout
+with 40 ps to spare; the aligner's setup is now what stands between this
+tree and a signed-off top.
+
+Sign-off of the trial's top
+---------------------------
+
+``signoff run signoff/mxu_top.toml -j 8`` on that final database, with
+release-2's lane and its sign-off run beside it, without ``--record``
+(excerpt in ``runs/excerpts/mxu_top_tree_across_3_signoff.txt``)::
+
+   SIGNOFF FAIL mxu_top-base (not signed off): 25 passed; failed: drc, lvs, slack, record
+   fail setup/func/SS: -0.003641 ns (at least 0), u_load_path/u_aligner/align_offset[3]$_DFF_P_/QN to u_load_path/u_aligner/dist_data[177]$_DFF_P_/D; 1 of 18972 endpoints miss
+   fail wire_length_um: 5.6525e+05, recorded as 5.8382e+05 (within 1.17e+04)
+
+* ``slack``: the one aligner endpoint that flat timing also names,
+  -3.6 ps at SS; hold +6.2 ps at FF.
+* ``record``: this layout has 3.2% less wire than lane-gate-6's recorded
+  one (565,250 um against 583,820 um); a trial is not recorded, and a
+  release build with this tree records its own figures.
+* ``drc`` and ``lvs``: the trial's steps ran ORFS's final report but not
+  its GDS merge, so there was no GDS to read. The merge and a run of those
+  two checks alone were started at the end of this session and are not
+  read here.
+* Everything else passed, the clock checks among them: power 158.2 mW
+  against 159.0 mW for lane-gate-6, cell area 7,622.1 um2 against
+  7,710.9 um2.
+
+The routed layout is ``runs/pictures/mxu_top_tree_across_3.png``.
+
+What this trial leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of both settings meets the skew target with 40 ps to spare where
+every earlier routed top missed it or met it by 2.4 ps, and it is now the
+flow's. What is left is the aligner's setup, 1.6 ps short in the ECO
+stage's own view and 3.6 ps in sign-off's: the ECO stage had already moved
+ten cells of that path to SLVT. The next step is to read that path on this
+layout (its wire and fanout, as on lane-gate-7) before the release run.

@@ -88,8 +88,18 @@ route, before the ECO stage, reads 61.5 ps of skew and 477.0 ps of
 insertion (limits 100 and 595 ps): the top's sinks span 415.5 to 474.1 ps
 and the lanes' 417.5 to 477.0 ps. Both settings are on in the flow from
 commit c65370b, so the next release run builds this tree.
-The trial's ECO stage, GDS and sign-off were still running at this commit
-(`runs/tree-across-3.rst`).
+On the trial's final database, after the ECO stage, the clock check
+reads 60.2 ps of skew and 477.9 ps of insertion, and SLVT share and
+utilisation pass. Sign-off of the trial's top (not recorded) passed 25
+checks, the clock checks among them, and failed on one aligner endpoint,
+`u_load_path/u_aligner/align_offset[3]` to `dist_data[177]`, -3.6 ps of
+setup at SS (flat timing reads the same -3.6 ps; hold +5.6 ps), on
+`record`, since a trial's figures differ from the record (3.2% less
+wire), and on DRC and LVS, which had no GDS to read because the trial's
+steps left out the GDS merge (`runs/tree-across-3.rst`). That setup path
+is the open item between this tree and a signed-off top.
+
+![Routed top of trial tree-across-3, the tree of the current flow](runs/pictures/mxu_top_tree_across_3.png)
 
 The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
 the base top (28 of 30 where the command's analysis does not set one
@@ -153,7 +163,8 @@ SIGNOFF_RELEASE=1` from a clean checkout that ends inside a session, with
 lanes of both revisions from a clean build; its top was stopped at the
 detailed route); the clock skew through the hierarchy on such a build
 (118.1 ps on lane-gate-6; 61.5 ps on trial tree-across-3's detailed route,
-whose tree the flow now builds); flat timing through the hierarchy and
+whose tree the flow now builds, 60.2 ps after its ECO stage, where one
+aligner path missed setup by 3.6 ps); flat timing through the hierarchy and
 idle power on a clean build of both revisions, listed in `signoff/pending`
 until the release run measures them; and the ECO stage's retry after a pin
 without an access point (commits 019ef74 and a9df31d), which first ran in
