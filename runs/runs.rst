@@ -421,13 +421,13 @@ views, so those figures are estimates.
      - :doc:`tree-across-2`
    * - tree-across-3 (tree step and lanes balanced by the middle of their paths, on release-1's placement, again on release-2's)
      - bb0e540 with both settings on
-     - global route; detailed route running at this record
-     - +0.7 at global route
-     - not read
-     - +10.0 at global route
+     - GDS (without the merge), sign-off not recorded
+     - -3.6 (one aligner endpoint)
+     - -3.6
+     - +6.2
      - 0
-     - not routed
-     - 636 balance buffers (release-2: 1,005); spread through the hierarchy at global route 65.4 ps against 89.5 ps
+     - 0 after detailed routing; DRC not read
+     - 636 balance buffers (release-2: 1,005); skew through the hierarchy 60.2 ps, insertion 477.9 ps
      - :doc:`tree-across-3`
    * - release-2 (make signoff from a clean clone; stopped at the top's detailed route)
      - bb0e540
