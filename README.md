@@ -30,7 +30,7 @@ lane-gate-8, are recorded under `runs/`.
 
 ### Release run
 
-A session's runs end with it, so the release run, `make signoff
+Runs on this machine end with each working session, so the release run, `make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` from a clean checkout, has to
 end inside one session. Run release-1 (`runs/release-1.rst`) was lost with
 its machine in the top's detailed route. Run release-2
@@ -44,8 +44,8 @@ again from synthesis, to the same layouts as clean-4:
 
 Its top repeated release-1 to the global route (no overflow, setup
 -0.7 ps, hold +10.0 ps, 1,005 balance buffers) and was stopped there: at
-its pace the top would have reached sign-off about two hours after this
-landing. From its stage times a clean build takes over 6 h 30 min, the
+its pace the top would have reached sign-off about two hours after the
+work of this commit had to be committed. From its stage times a clean build takes over 6 h 30 min, the
 top's detailed route 2 h 36 min of it at 12 threads. The detailed router
 writes the same database whatever its thread count (run drt-threads-1:
 the lane at 7 and at 8 threads, byte for byte), so `make signoff` now
@@ -56,8 +56,8 @@ clean build should then take about 5 h 40 min to its last release run:
 about 50 minutes for the lane, 1 h 5 min for the top to its detailed
 route, 1 h 25 min for that route, about an hour for its ECO stage and
 GDS, and 1 h 15 min of sign-off, own checks and release runs. That is
-inside a session's landing window only if the run starts at the
-session's start; no build has timed it yet.
+inside a session's six hours only if the run starts at the session's
+start; no build has timed it yet.
 
 ### Clock skew through the hierarchy
 
@@ -71,7 +71,7 @@ wire (`runs/lane-gate-7.rst`); splitting such nets (run lane-gate-8)
 stopped on a pin without an access point, so that rule is not in the
 flow.
 
-Two settings of the tree stage, both off in the flow so far, act on the
+Two settings of the tree stage, off in the flow until commit c65370b, act on the
 two ends of that spread. `MXU_CTS_ACROSS_MACROS` moves a tree buffer that
 legalisation left across a buffer SRAM from its loads back to them (the
 top's latest registers stood behind one whose net ran 222 um round the
