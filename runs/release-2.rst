@@ -10,7 +10,7 @@ ran beside it until its lane was built.
 
 It was stopped at the start of the top's detailed route, at 18:25. At the
 pace below the top would have reached its sign-off about two hours after
-this session had to land, and a session's runs end with it, so the top's
+this work had to be committed, and runs end with the working session, so the top's
 route was given to trial tree-across-3 instead, whose global route reads
 better on every figure (``runs/tree-across-3.rst``). The run still gives
 the lanes of both revisions from a clean build, signed off and through the
@@ -68,6 +68,6 @@ takes about 1 h 10 min for the lane, 1 h 10 min for the top to its
 detailed route, 2 h 36 min for the top's route at 12 threads (run
 top-route-3), about 56 minutes for the top's ECO stage and 10 for its GDS,
 then about an hour of sign-off and own checks: over 6 h 30 min, more than
-a session can land. Commit 811b4bd routes each level at 15 threads, since
+one working session leaves for it. Commit 811b4bd routes each level at 15 threads, since
 the router's result does not depend on the count (run drt-threads-1), and
 starts each configuration's release bars as soon as it is recorded.
