@@ -426,7 +426,7 @@ views, so those figures are estimates.
      - -3.6
      - +6.2
      - 0
-     - 0 after detailed routing; DRC not read
+     - 0; DRC and LVS pass after the GDS merge
      - 636 balance buffers (release-2: 1,005); skew through the hierarchy 60.2 ps, insertion 477.9 ps
      - :doc:`tree-across-3`
    * - release-2 (make signoff from a clean clone; stopped at the top's detailed route)

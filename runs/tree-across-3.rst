@@ -163,9 +163,10 @@ release-2's lane and its sign-off run beside it, without ``--record``
   one (565,250 um against 583,820 um); a trial is not recorded, and a
   release build with this tree records its own figures.
 * ``drc`` and ``lvs``: the trial's steps ran ORFS's final report but not
-  its GDS merge, so there was no GDS to read. The merge and a run of those
-  two checks alone were started at the end of this session and are not
-  read here.
+  its GDS merge, so there was no GDS to read. After the merge (``do-gds``),
+  ``signoff run signoff/mxu_top.toml --only drc,lvs`` in a folder of its
+  own read PASS on both (LVS 7 of 7, DRC 3 of 3 on 126 of the die's 630
+  windows).
 * Everything else passed, the clock checks among them: power 158.2 mW
   against 159.0 mW for lane-gate-6, cell area 7,622.1 um2 against
   7,710.9 um2.

@@ -96,8 +96,9 @@ checks, the clock checks among them, and failed on one aligner endpoint,
 setup at SS (flat timing reads the same -3.6 ps; hold +5.6 ps), on
 `record`, since a trial's figures differ from the record (3.2% less
 wire), and on DRC and LVS, which had no GDS to read because the trial's
-steps left out the GDS merge (`runs/tree-across-3.rst`). That setup path
-is the open item between this tree and a signed-off top.
+steps left out the GDS merge; after the merge, both pass in a run of
+their own (`runs/tree-across-3.rst`). That setup path is the open item
+between this tree and a signed-off top.
 
 ![Routed top of trial tree-across-3, the tree of the current flow](runs/pictures/mxu_top_tree_across_3.png)
 
