@@ -104,7 +104,9 @@ proc eco_db_inst {pin} {
 }
 
 # The cells of the worst path of a kind (max at the slow corner, min at the
-# fast one) to a pin, in path order, each with its delay in the path.
+# fast one) to a pin, in path order, each with its delay in the path. The
+# path's points begin at the launching register's output, so the register
+# itself is not among them (eco_launch_register gives it).
 proc eco_cells_on_path {endpoint path_delay scene} {
   set ends [find_timing_paths -to $endpoint -path_delay $path_delay -scenes $scene -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -130,12 +132,45 @@ proc eco_cells_on_path {endpoint path_delay scene} {
   return $cells
 }
 
-# The cells of the worst setup path to a pin, slowest first.
-proc eco_path_cells {endpoint} {
-  return [lsort -real -decreasing -index 0 [eco_cells_on_path $endpoint max slow]]
+# The register that launches the worst setup path to a pin, with its
+# clock-to-output delay, or nothing for a path from a port or a macro.
+proc eco_launch_register {endpoint} {
+  set ends [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set start [get_property [lindex $ends 0] startpoint]
+  if {[$start is_top_level_port]} {
+    return {}
+  }
+  # The path's startpoint is the register's output pin.
+  set inst [eco_db_inst $start]
+  set clock [get_pins -quiet [$inst getName]/CLK]
+  if {[[$inst getMaster] isBlock] || $clock eq ""} {
+    return {}
+  }
+  set output [get_property [lindex [get_property [lindex $ends 0] points] 0] arrival]
+  return [list [expr {$output - [get_property $clock arrival_max_rise]}] $inst]
 }
 
-# The cells of the worst hold path to a pin, launching register first.
+# The cells of the worst setup path to a pin, slowest first, and then the
+# register that launches it. The register comes last, so that it goes to
+# SLVT only where its path has no slower logic cell left to swap, since it
+# speeds every path that it launches, hold paths too. In trial
+# tree-across-3 the aligner path from align_offset[3] to dist_data[177]
+# ended the stage 1.6 ps short with every logic cell on SLVT and its
+# register on LVT, since the stage did not yet see the register.
+proc eco_path_cells {endpoint} {
+  set cells [lsort -real -decreasing -index 0 [eco_cells_on_path $endpoint max slow]]
+  set launch [eco_launch_register $endpoint]
+  if {[llength $launch]} {
+    lappend cells $launch
+  }
+  return $cells
+}
+
+# The cells of the worst hold path to a pin, in path order. The launching
+# register is not among them, so the hold swaps slow only the logic.
 proc eco_hold_path_cells {endpoint} {
   set cells {}
   foreach cell [eco_cells_on_path $endpoint min fast] {
