@@ -429,6 +429,16 @@ views, so those figures are estimates.
      - 0; DRC and LVS pass after the GDS merge
      - 636 balance buffers (release-2: 1,005); skew through the hierarchy 60.2 ps, insertion 477.9 ps
      - :doc:`tree-across-3`
+   * - eco-launch-1 (the top's ECO stage of f337262 on tree-across-3's route)
+     - f337262
+     - final, sign-off's timing group only
+     - +6.3
+     - 0
+     - +5.9
+     - 0
+     - ECO routes clean; DRC and LVS not run
+     - 114 and 19 setup swaps, two of them launching registers
+     - :doc:`eco-launch-1`
    * - release-2 (make signoff from a clean clone; stopped at the top's detailed route)
      - bb0e540
      - lanes of both revisions signed off and through the release bars; top at global route
