@@ -39,7 +39,8 @@ SDC holds ``scan_en`` at 0 only where ``SIGNOFF_MODE`` is set.
 The views of both revisions follow from their routed levels
 (``build/mxu_LEVEL-base`` and ``build/mxu_LEVEL-eco``). Run clean-4 built
 and signed off all four, and ``make views`` collected the 18 files of each
-revision from them.
+revision from them; run release-3 built and signed off all four again from
+a clean checkout, and ``make views`` was not run on it.
 
 Port timing reference
 ---------------------
@@ -83,14 +84,14 @@ data would need 623 + 555 + 35 ps at SS before any clock-to-output delay,
 which is more than the period, and the 512 load inputs would need hold delay
 for the whole insertion.
 
-The figures below come from run lane-gate-6, the routed top with the lane
-clock gates and clean-4's routed lane, which both sign off. They were read
-with the project's flat clock check (``make check-clock-tree``: both
-netlists, the lane's parasitics under each lane instance, the functional
-SDC with its derates), one corner a session: at SS as the check runs, and
-at FF by the same script with its session set to the fast corner (the
-check's report line still names SS there). Each figure is the late arrival
-of the rising edge at a register or SRAM clock pin, with the 5% late
+The figures below come from run release-3 (commit f337262), the clean
+build of both levels, which signs off. They were read with the project's
+flat clock check (``make check-clock-tree``: both netlists, the lane's
+parasitics under each lane instance, the functional SDC with its
+derates), one corner a session: at SS as the check runs, and at FF by the
+same check with its session set to the fast corner (``--sessions
+fast:func``, its own output folder). Each figure is the late arrival of
+the rising edge at a register or SRAM clock pin, with the 5% late
 derate, in ps. The typical corner was not measured.
 
 ======  ======================  ==========================  ===========================
@@ -98,34 +99,40 @@ corner  ``clk`` port to the     ``clk`` port to the lanes'  ``ring_clk`` port to
         top's registers         registers, mean of each     ring registers (mean)
         (mean, range)           lane (range)
 ======  ======================  ==========================  ===========================
-SS      463.6 (437.6 to 513.6)  425.8 to 427.3 (395.5 to    87.1
-                                447.2)
-FF      300.9 (279.0 to 363.8)  271.9 to 273.7 (247.3 to    51.6
-                                291.7)
+SS      444.4 (417.7 to 476.6)  448.7 to 458.0 (418.4 to    87.8
+                                477.9)
+FF      289.9 (270.7 to 321.8)  287.1 to 294.2 (262.6 to    52.4
+                                312.2)
 ======  ======================  ==========================  ===========================
 
-The mean over all 21,415 ``clk`` sinks is 441.2 ps at SS and 283.9 ps at
-FF. The lanes' registers end about 37 ps before the top's own at SS, and
-each lane's earliest sinks are the clock pins of its bank 2 (395.5 ps).
-The top's latest sink, ``u_load_path/u_aligner/align_data[158]``
-(513.6 ps), stands behind the buffer that mends its clock pin's slew, and
-the next are the broadcast's output registers at 494 ps. The spread
-through the hierarchy, 118.1 ps at SS, is over the plan's 100 ps (see the
-pending list); the second revision's layout reads 117.0 ps.
+The mean over all 21,415 ``clk`` sinks is 449.7 ps at SS and 290.3 ps at
+FF. The spread through the hierarchy is 60.2 ps at SS (the plan's limit
+is 100 ps) and 59.2 ps at FF. At SS the latest sink is a register of
+lane 0's B queue (477.9 ps) and the earliest a counter register of the
+top's register block (417.7 ps); lanes 0 and 1, west of the spine, sit
+about 8 ps later than lanes 2 and 3. At FF the latest sink is an aligner
+register (321.8 ps) and the earliest the write clock of bank 2 in lane 2
+(262.6 ps). The second revision's layout reads the same insertion and
+skew at SS (477.9 and 60.2 ps); it was not read at FF.
 
 Sign-off of the top takes its port reference from the top's registers
 alone (the lanes are blocks there), so its outside registers are balanced
-to the first column. Flat timing of the same layout, through both levels,
-passes in both modes (setup +2.5 ps at SS, hold +2.3 ps at FF). The
-lane's Liberty views carry its internal latency in their arcs, so a lane
-is timed from its ``clk`` pin: its sign-off reads its registers' mean
-arrival from that pin at 249.9 ps at SS, 191.9 ps at TT and 160.5 ps at
-FF (run clean-4, whose lane lane-gate-6 uses).
+to the first column; its own figure for the top's mean latency is
+417.4 ps at SS, from its port-reference registers. Flat timing of the same
+layout, through both levels, passes in both modes (setup +3.7 ps at SS,
+hold +5.6 ps at FF). The lane's Liberty views carry its internal latency
+in their arcs, so a lane is timed from its ``clk`` pin: its sign-off reads
+its registers' mean arrival from that pin at 249.9 ps at SS, 191.9 ps at
+TT and 160.5 ps at FF.
 
-The figures of run clean-4, before the lane clock gates, were 427.3 ps
-(405.5 to 460.9) for the top's registers at SS and 276.9 ps at FF, with
-the lanes at 404.9 to 410.1 ps at SS. The gates and the balance to the
-routed lanes moved the top's registers about 36 ps later at SS.
+Run lane-gate-6, with the tree of the flow before commit c65370b, read
+463.6 ps (437.6 to 513.6) for the top's registers at SS and 300.9 ps at
+FF, with the lanes at 425.8 to 427.3 ps at SS and a spread of 118.1 ps.
+The tree of the current flow moves a buffer left across a buffer SRAM
+back to its loads and balances each lane by the middle of its internal
+paths. Between the two builds the top's registers came about 19 ps
+earlier and the lanes 21 to 32 ps later at SS; the tree is the main
+change in the clock's path, though the two builds differ elsewhere too.
 
 Lane placement
 --------------
@@ -152,8 +159,8 @@ Scan
 Chains 0 to 15 run through the lanes, chain ``4k + i`` through chain ``i`` of
 lane ``k``. Chains 16 to 26 run through the top's ``clk`` registers and chain
 27 through the ring node. Their lengths and output polarity are in the
-interface note (Scan). The routed netlists of run clean-4 have those
-lengths (``make check-scan``: the lane's 4 chains of 805 to 806 flops, the
+interface note (Scan). The routed netlists of runs clean-4 and release-3
+have those lengths (``make check-scan``: the lane's 4 chains of 805 to 806 flops, the
 top's 28 chains of 68 to 806). The shift mode has these rules:
 
 * ``scan_en`` is 0 in functional mode, and sign-off times that mode with it
@@ -189,8 +196,8 @@ since their drops add:
 =======  =====  ==============================  =======
 level    share  signed off at                   run
 =======  =====  ==============================  =======
-lane     1.0%   0.29% (2.05 mV)                 clean-4
-top      2.0%   1.43% on VDD, 1.37% on VSS      lane-gate-6
+lane     1.0%   0.23% on VDD, 0.23% on VSS      release-3
+top      2.0%   1.43% on VDD, 1.37% on VSS      release-3
 =======  =====  ==============================  =======
 
 Both figures are conservative. Sign-off counts each register-file bank at
@@ -253,7 +260,7 @@ throughput from the bench's ``test=conflict`` and ``test=workload``. No line
 waits in the sustained workload. Where one waits, it is still written no
 later than a chained read of it needs it.
 The second revision's top is the base's layout and its lane keeps the
-base's tree, so its drop was not measured apart. Its sign-off on run
-lane-gate-6 read SIGNOFF PASS with the same slack and drop checks passed,
-and its flat clock check read 117.0 ps of skew at SS, against the base's
-118.1 ps.
+base's tree. Its sign-off in run release-3 read SIGNOFF PASS with the
+same slack as the base (setup +6.3 ps at SS, hold +5.9 ps at FF) and a
+drop of 1.43% on VDD and 1.37% on VSS, and its flat clock check read
+60.2 ps of skew at SS, as the base's.

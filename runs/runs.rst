@@ -429,6 +429,16 @@ views, so those figures are estimates.
      - 0; DRC and LVS pass after the GDS merge
      - 636 balance buffers (release-2: 1,005); skew through the hierarchy 60.2 ps, insertion 477.9 ps
      - :doc:`tree-across-3`
+   * - release-3 (make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 from a clean clone)
+     - f337262 (cloned at c07b1f6, moved before the top's ECO stage)
+     - all four configurations signed off and recorded; release bars PASS on both lanes and the base top
+     - lane +4.5; top +6.3
+     - 0
+     - lane +1.4; top +5.9
+     - 0
+     - clean at both levels, both revisions
+     - top cells 7,622.2 um2; skew through the hierarchy 60.2 ps, insertion 477.9 ps; idle 10.3%
+     - :doc:`release-3`
    * - eco-launch-1 (the top's ECO stage of f337262 on tree-across-3's route)
      - f337262
      - final, sign-off's timing group only

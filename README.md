@@ -10,171 +10,113 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Routed lane partition, run clean-4](runs/pictures/mxu_lane_clean4.png)
+![Routed top with its four lanes, run release-3](runs/pictures/mxu_top_release3.png)
 
-![Routed top with the four lanes and the lane clock gates, run lane-gate-6](runs/pictures/mxu_top_lane_gate6.png)
+The picture is written by `make top-picture REPORT_STAGE=6_final`
+(`scripts/picture.py`) from release-3's routed top.
 
 ## Status
 
-The design is not signed off as a whole. Both levels of both revisions,
-the base top with the lane clock gates among them, read SIGNOFF PASS on
-the databases of run lane-gate-6, whose figures `runs/signoff.csv` holds,
-but the own check of clock skew through the hierarchy fails there
-(118.1 ps against 100 ps), and no `make signoff` from a clean checkout has
-ended yet. The figures of the table below come from run lane-gate-6
-unless a row names another: the ECO stage of commit 2770011 on run
-lane-gate-3's detailed route (flow of commit 11e5aef up to that route,
-placement of run lane-gate-2), with clean-4's routed lane and its views,
-built in a scratch clone. The runs that led there, lane-gate-2 to
-lane-gate-8, are recorded under `runs/`.
+Figures from run release-3 (`runs/release-3.rst`): `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` on a clean clone, started where
+the locked limits are present, built and signed off at commit f337262.
+The clone was made at c07b1f6 and moved to f337262 during the top's tree
+stage, before the only stage that f337262 changes (the ECO stage, whose
+stamp holds f337262's script); `runs/release-3.rst` gives the reasons
+why every stage's result is that of f337262's sources. `runs/signoff.csv` holds that run's recorded
+figures.
 
-### Release run
+Both revisions are signed off at both levels. All four configurations
+read SIGNOFF PASS in the recorded runs (`mxu_lane-base` 28 passed,
+`mxu_lane-eco` 29, `mxu_top-base` 29, `mxu_top-eco` 30), and the release
+bars (`signoff run --release`, each in its own run) read SIGNOFF PASS on
+both lanes and the base top (29, 30 and 30 passed); the second
+revision's top release run had not ended when this commit was written. Every own check passed on both revisions (scan shift,
+four-state reset, flat timing, clock tree through the hierarchy,
+clock-path slew, SLVT share, utilisation, idle power, lane clock watch),
+and the pending list is empty: its three rows (flat timing, idle power,
+skew through the hierarchy) were to stay until a clean build measured them
+on both revisions, and release-3 measured all three met.
 
-Runs on this machine end with each working session, so the release run, `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` from a clean checkout, has to
-end inside one session. Run release-1 (`runs/release-1.rst`) was lost with
-its machine in the top's detailed route. Run release-2
-(`runs/release-2.rst`, a clean clone of commit bb0e540) built both lanes
-again from synthesis, to the same layouts as clean-4:
+| target | limit | base | second revision | source |
+|---|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
+| lane release bars | nothing open | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
+| top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (frozen: no change to the base top's netlist, placement, tree, pins or outline) | `signoff run --record` |
+| top release bars | nothing open | PASS, 30 passed | not ended at this commit | `signoff run --release` |
+| lane setup / hold | 0 ps, SS / FF, both modes | +4.5 ps / +1.4 ps | +2.9 ps / +1.4 ps | sign-off |
+| top setup / hold | 0 ps, SS / FF, both modes | +6.3 ps / +5.9 ps | +6.3 ps / +5.9 ps | sign-off |
+| flat timing through the hierarchy | 0 ps | setup +3.7 ps at SS, hold +5.6 ps at FF | setup +2.8 ps at SS, hold +5.6 ps at FF | `make check-flat-timing` |
+| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 477.9 ps, 60.2 ps | 477.9 ps, 60.2 ps | `make check-clock-tree` |
+| lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | 250.0 ps, 35.7 ps; 20.4 ps | sign-off |
+| top clock, port skew | port skew 55.6 ps | mean latency 417.4 ps, skew 54.9 ps; port skew 28.0 ps | 417.4 ps, 54.9 ps; 28.0 ps | sign-off |
+| clock pin slew | 60 ps at TT | lane 36.5 ps, top 29.0 ps | lane 36.5 ps, top 29.0 ps | sign-off |
+| DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | clean at both levels | sign-off |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23%; top 1.43% on VDD, 1.37% on VSS | sign-off |
+| idle-to-full standard-cell power | at most 15% | 10.3% (6.887 of 67.120 mW) | 10.3% (6.888 of 67.049 mW) | `make check-idle-power` |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains, the new flip-flops in them), pass (53 bits) | `make check-scan check-reset-x` |
+| SLVT share, all / lane / top | at most 35% | 29.1% / 31.1% / 25.0% | 29.1% / 31.1% / 25.0% | `make check-slvt` |
+| lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | 58.1% placed, 51.6% of the core | `make check-utilisation` |
+| power at the workload | none | lane 32.66 mW, top 158.2 mW with four lanes | lane 32.66 mW, top 158.2 mW | sign-off |
+| second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved (8 removed, 397 nets routed again) | sign-off |
+| sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
+| chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
+| load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.235 / 3 in directed contests | `make check-lane-watch` at commit 68a603e |
+| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.6%, without exclusions | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | sign-off |
+| cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 43,343 synthesized (144,779 in all); 27,689 and 53,144 placed | lane 25,192 synthesized, 27,701 placed | sign-off |
 
-- `mxu_lane-base`: SIGNOFF PASS, 28 passed (setup +4.5 ps, hold +1.4 ps),
-  and its release bars (`signoff run --release`) SIGNOFF PASS, 29 passed;
-- `mxu_lane-eco`: SIGNOFF PASS, 29 passed (20 cells added), and its
-  release bars SIGNOFF PASS, 30 passed.
+Open and noticed, none of which a sign-off check or own check fails on:
 
-Its top repeated release-1 to the global route (no overflow, setup
--0.7 ps, hold +10.0 ps, 1,005 balance buffers) and was stopped there: at
-its pace the top would have reached sign-off about two hours after the
-work of this commit had to be committed. From its stage times a clean build takes over 6 h 30 min, the
-top's detailed route 2 h 36 min of it at 12 threads. The detailed router
-writes the same database whatever its thread count (run drt-threads-1:
-the lane at 7 and at 8 threads, byte for byte), so `make signoff` now
-routes each level alone at 15 threads and starts each configuration's
-release bars as soon as it is recorded. From the stage times of release-2
-and trial tree-across-3 (its top routed at 15 threads in 1 h 25 min), a
-clean build should then take about 5 h 40 min to its last release run:
-about 50 minutes for the lane, 1 h 5 min for the top to its detailed
-route, 1 h 25 min for that route, about an hour for its ECO stage and
-GDS, and 1 h 15 min of sign-off, own checks and release runs. That is
-inside a session's six hours only if the run starts at the session's
-start; no build has timed it yet.
+- The build takes longer than a working session leaves: release-3 ran
+  over 6 h 10 min from its start, so a release run has to start at a session's
+  start and be the only large job on the machine.
+- The ECO stage's own view after its splits, before their route, reads
+  timing wrongly: -640.7 ps in release-3's second round, against +6.3 ps
+  at sign-off after the route (the likely cause, not checked, is the split
+  net's old extracted wire). The stage acts on that view only when it
+  places hold buffers, so a path short of hold behind a split net could
+  be left without one.
+- The ECO stage's retry after a pin without an access point (DRT-1231)
+  stalled at 774 violations in run lane-gate-8 and has not been met since;
+  it is unproven.
+- The router's independence of its thread count was shown on the lane's
+  route only (run drt-threads-1). Release-3's top route ran at the same
+  count as trial tree-across-3 and repeated its violation counts.
+- `make views`, the hand-off folder, was not run on release-3's
+  databases; it last ran on run clean-4.
+- The design is about 39% over its planned size (144,779 cells
+  synthesized against 104,000; the plan's Sizes section). A stream whose
+  A and B groups collide in one bank runs at 73 to 82% of peak (design
+  review R19).
+- The RTL is frozen at commit 632355c; the two changes since, to the
+  lane's assertions and the lane clock gates, are listed with their
+  reasons in the plan (RTL freeze).
+- Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
+  the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
+  of 30 (2 of 20) and the top 1 of 30 (3 of 20).
 
-### Clock skew through the hierarchy
+### How it got here
 
-On lane-gate-6 one register, `u_load_path/u_aligner/align_data[158]`, is
-the latest sink (513.6 ps), behind the ECO's buffer that mends its clock
-pin's slew; the earliest are bank 2's clock pins in each lane (395.5 ps).
-Lane-gate-3, without that buffer, read 97.6 ps, and lane-gate-7, with it
-half way from its leaf buffer (commit b4289df, in the flow), 100.5 ps, but
-failed sign-off by 2.0 ps of setup on one aligner net with 100.7 ps of
-wire (`runs/lane-gate-7.rst`); splitting such nets (run lane-gate-8)
-stopped on a pin without an access point, so that rule is not in the
-flow.
+The runs that led to this build are in `runs/runs.rst`, each with its
+record. The two last steps:
 
-Two settings of the tree stage, off in the flow until commit c65370b, act on the
-two ends of that spread. `MXU_CTS_ACROSS_MACROS` moves a tree buffer that
-legalisation left across a buffer SRAM from its loads back to them (the
-top's latest registers stood behind one whose net ran 222 um round the
-SRAM), and `MXU_CTS_BLOCK_LATENCY = middle` balances each lane by the
-middle of its earliest and latest internal paths rather than by its
-latest. With both on, on release-2's placement (trial tree-across-3,
-`runs/tree-across-3.rst`), the global route reads a spread through the
-hierarchy of 65.4 ps against 89.5 ps for release-2 itself (global-route
-parasitics, slow corner, no derate), with 636 balance buffers against
-1,005, 857 fewer cells and setup met (+0.7 ps against -0.7 ps).
-Routed at 15 threads with the machine to itself, the trial's top was clean
-after eight passes in 1 h 25 min, and the project's clock check on that
-route, before the ECO stage, reads 61.5 ps of skew and 477.0 ps of
-insertion (limits 100 and 595 ps): the top's sinks span 415.5 to 474.1 ps
-and the lanes' 417.5 to 477.0 ps. Both settings are on in the flow from
-commit c65370b, so the next release run builds this tree.
-On the trial's final database, after the ECO stage, the clock check
-reads 60.2 ps of skew and 477.9 ps of insertion, and SLVT share and
-utilisation pass. Sign-off of the trial's top (not recorded) passed 25
-checks, the clock checks among them, and failed on one aligner endpoint,
-`u_load_path/u_aligner/align_offset[3]` to `dist_data[177]`, -3.6 ps of
-setup at SS (flat timing reads the same -3.6 ps; hold +5.6 ps), on
-`record`, since a trial's figures differ from the record (3.2% less
-wire), and on DRC and LVS, which had no GDS to read because the trial's
-steps left out the GDS merge; after the merge, both pass in a run of
-their own (`runs/tree-across-3.rst`). That setup path is the open item
-between this tree and a signed-off top.
+- The tree through the hierarchy (trial tree-across-3): a step after the
+  tree that moves a tree buffer left across a buffer SRAM back to its
+  loads (`MXU_CTS_ACROSS_MACROS`), and each lane balanced by the middle of
+  its earliest and latest internal paths (`MXU_CTS_BLOCK_LATENCY =
+  middle`). The skew through the hierarchy fell from 118.1 ps (run
+  lane-gate-6) to 60.2 ps, with 636 balance buffers against 1,005.
+- The ECO stage's setup swaps now take a path's launching register as
+  the last candidate (trial eco-launch-1). Before, the stage never saw the
+  register, and one aligner path of tree-across-3 ended 3.6 ps short at
+  sign-off with all its logic on SLVT.
 
-![Routed top of trial tree-across-3, the tree of the current flow](runs/pictures/mxu_top_tree_across_3.png)
-
-The bench now catches 29 of 30 mutants and 19 of 20 in control logic at
-the base top (28 of 30 where the command's analysis does not set one
-aside, as in the CI run that failed at 25), and 29 of 30 and 17 of 20 in
-the second revision.
-
-Each figure below names its run; the bench's and mutants' come from the
-latest commit.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | bench `test=workload` |
-| chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met (15, 16 and 20 in the bench's cases, 20 after a reset) | bench `test=reorder`, `test=resets` |
-| lane setup / hold | 0 ps, SS / FF, both modes | setup +4.5 ps; hold +1.4 ps at FF; SIGNOFF PASS, 28 passed | sign-off, clean-4's lane in the clone of lane-gate-6, and the same figures in the clean build of run release-2 |
-| lane DRC, LVS, equivalence, crossings, gate-level runs, IR | clean, 1.0% | clean (antennas: N/A, the kit has no antenna rules) | sign-off, clean-4 |
-| lane slew | Liberty's 320 ps; 60 ps at clock pins, TT | met; worst clock pin 36.5 ps | sign-off, clean-4 |
-| lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | sign-off, clean-4 |
-| top setup / hold | 0 ps, SS / FF, both modes | setup +4.3 ps at SS, hold +5.4 ps at FF; SIGNOFF PASS, 29 passed (lane-gate-3: -40.2 ps and -2.2 ps) | sign-off, lane-gate-6 |
-| top DRC, LVS, equivalence, crossings, gate-level runs | clean | clean | sign-off, lane-gate-6 |
-| top slew and load | Liberty's limits, 320 ps; 60 ps at clock pins, TT | met; worst register clock pin 44.8 ps at TT (lane-gate-3: 125.4 ps, and 18 pins over 320 ps) | sign-off, lane-gate-6 |
-| top port skew | 55.6 ps | 30.9 ps at FF, 20.9 ps at SS | sign-off, lane-gate-6 |
-| static IR drop, top | 2.0% (3% with the lane's 1.0%) | 1.43% VDD, 1.37% VSS at the planned bumps; conservative, since each bank counts its Liberty power plus 3 mW | sign-off, lane-gate-6 |
-| clock skew and insertion, through the hierarchy | 100 ps, 595 ps | **118.1 ps**, 513.6 ps: one aligner register behind its clock pin buffer (lane-gate-3, without the buffer: 97.6 ps, 493.1 ps); with the tree of the current flow, 61.5 ps, 477.0 ps on a detailed route before the ECO stage | `make check-clock-tree`, lane-gate-6; trial tree-across-3 |
-| release bars | nothing open | lanes: SIGNOFF PASS, 29 passed (base) and 30 passed (second revision); tops not run yet | `signoff run --release`, release-2 |
-| flat timing through the hierarchy | 0 ps | setup +2.5 ps at SS, hold +2.3 ps at FF, functional mode; shift met (lane-gate-3: -40.2 and -4.6 ps) | `make check-flat-timing`, lane-gate-6 |
-| idle-to-full standard-cell power | at most 15% | 11.1% (7.582 of 67.998 mW) on the routed top with lane clock gates; 17.6% without them (clean-4) | `make check-idle-power`, lane-gate-6 |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | `make check-scan check-reset-x`, lane-gate-6 |
-| SLVT share, lane / top / all | at most 35% | 31.1% / 24.8% / 29.0% | `make check-slvt`, lane-gate-6 |
-| cells, lane / top / all | 22,000 / 16,000 / 104,000 planned | 25,359 / 43,049 / 144,485 synthesized | sign-off, clean-1 |
-| mutants caught, lane | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `--only mutants` with the current bench |
-| mutants caught, top with lane clock gates | 85% of 30, 70% of 20 control | 29 of 30 (28 where the align register's hold term is not set aside), 19 of 20; second revision 29 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` with the current bench |
-| line and branch coverage | 90% | 100% and 100% with two reasoned exclusions | `make ci` |
-| second revision: coverage and mutants, lane | 90%; 85% of 30, 70% of 20 control | 99.2% lines, 98.9% branches without exclusions; 27 of 30, 18 of 20 | `signoff/mxu_lane-eco.toml --only function` |
-| second revision: load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) in the workload; up to 1.235 / 3 in directed contests; base 1.000 / 1 | `make check-lane-watch` |
-| second revision: cells added and moved, lane | at most 300 | 20 added, 0 moved | sign-off, clean-4 and the clone of lane-gate-6 |
-| second revision: lane setup / hold | 0 ps, SS / FF, both modes | setup +2.9 ps; hold +1.4 ps at FF; SIGNOFF PASS, 29 passed | sign-off, the clone of lane-gate-6, and the same figures in the clean build of run release-2 |
-| second revision: top setup / hold | 0 ps, SS / FF, both modes; layout frozen | setup +4.3 ps; hold +5.4 ps at FF; frozen met; SIGNOFF PASS, 30 passed | sign-off, lane-gate-6 |
-| second revision: flat timing, idle power | 0 ps; at most 15% | setup +2.5 ps at SS, hold +2.3 ps at FF; 11.2% (7.582 of 67.927 mW) | `make check-flat-timing check-idle-power REV=eco`, lane-gate-6 |
-| second revision: clock skew through the hierarchy | 100 ps | **117.0 ps** | `make check-clock-tree REV=eco`, lane-gate-6 |
-| power at the workload, top | none | 159.0 mW with four lanes of 32.66 mW | sign-off, lane-gate-6 |
-
-Closed: the specification and review table, the Murphi models
-(`make model`), the RTL of both levels with the lane clock gates, the bench
-with its twelve runs, coverage and mutants in CI for both revisions, the
-clock watch of the lane gates (`make check-lane-clock`, in CI), the lane
-watch of the write arbiters (`make check-lane-watch`, whose bad cases all
-fail with their own messages again since the watch follows the lane's gated
-clock, commit 920e34e), scan insertion and stitching in the flow, the ECO
-stage on the routed top in two rounds (clean routes in runs lane-gate-4 and
-lane-gate-6), the gate-level runs of both levels, the project's own checks
-(scan shift, four-state reset, flat timing, clock tree, SLVT share,
-utilisation, idle power, lane clock watch), each seen to fail on a bad
-input, the idle power breakdown (`make report-idle-power`), the second
-revision's sources and bench, and the hand-off views target (`make
-views`). Both levels of both revisions sign off on the databases of run
-lane-gate-6, with their figures in `runs/signoff.csv`.
-
-Open: the release run, one `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_RELEASE=1` from a clean checkout that ends inside a session, with
-`runs/signoff.csv` from it (run release-2 signed off and released the
-lanes of both revisions from a clean build; its top was stopped at the
-detailed route); the clock skew through the hierarchy on such a build
-(118.1 ps on lane-gate-6; 61.5 ps on trial tree-across-3's detailed route,
-whose tree the flow now builds, 60.2 ps after its ECO stage, where one
-aligner path missed setup by 3.6 ps); flat timing through the hierarchy and
-idle power on a clean build of both revisions, listed in `signoff/pending`
-until the release run measures them; and the ECO stage's retry after a pin
-without an access point (commits 019ef74 and a9df31d), which first ran in
-lane-gate-8 and stalled at 774 violations.
-The RTL is frozen at commit 632355c; the two changes since, to the lane's
-assertions and the lane clock gates, are listed with their reasons in the
-plan (RTL freeze). The design is about 38% over its planned size (see the
-plan's Sizes section). A stream whose A and B groups collide in one bank
-runs at 73 to 82% of peak (design review R19).
+A clean build takes longer than one working session leaves after it
+starts: release-3 took over 6 h 10 min, with each level's detailed router alone
+at 15 threads (the router writes the same database at any thread count,
+run drt-threads-1). Runs end with the session, so the release run has to
+start at a session's start.
 
 ## Tools
 
@@ -218,7 +160,7 @@ from the first one whose inputs changed in content.
 | `tests/` | test inputs and own checks; `tests/cases` holds generated cases with their generator |
 | `flow/` | ORFS configurations, SDC by mode, Tcl hooks for floorplan, pins, power grid and scan |
 | `scripts/` | floorplan generator, floorplan and scan target check, CI steps |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits; a pending list (`signoff/pending`) holds any open item, and there is none |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
