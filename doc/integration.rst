@@ -40,7 +40,8 @@ The views of both revisions follow from their routed levels
 (``build/mxu_LEVEL-base`` and ``build/mxu_LEVEL-eco``). Run clean-4 built
 and signed off all four, and ``make views`` collected the 18 files of each
 revision from them; run release-3 built and signed off all four again from
-a clean checkout, and ``make views`` was not run on it.
+a clean checkout, and ``make views`` collected both revisions' files from
+it.
 
 Port timing reference
 ---------------------

@@ -10,8 +10,8 @@ commit f337262 (``git pull --ff-only``) and the top's copy of ``flow/``
 synced again with the build's own command (``rsync -rc --delete flow/
 build/mxu_top-base/inputs/flow/``). f337262 changes only
 ``flow/eco.tcl``, which only the ECO stage reads (``PRE_FILLCELL_TCL``),
-and the top's ECO stage started at 01:44, so every stage of the build ran
-the sources of f337262:
+and the top's ECO stage started at 01:44, so every stage's result is that
+of f337262's sources:
 
 * the top's ECO stage stamp, written at 01:44, holds the SHA-256 of
   f337262's ``flow/eco.tcl``;
@@ -56,7 +56,7 @@ top sign-off               2,180 s     SIGNOFF PASS ``mxu_top-base``, 29 passed
 top release bars           2,395 s     SIGNOFF PASS, 30 passed
 second revision's top      1,634 s     SIGNOFF PASS ``mxu_top-eco``, 30 passed;
 sign-off                               frozen: no change to the base top
-its release bars           running     not ended at this commit
+its release bars           1,776 s     SIGNOFF PASS, 31 passed
 own checks, second         see below   all PASS
 revision
 =========================  ==========  =========================================
@@ -110,13 +110,20 @@ folder): ``clk`` insertion 321.8 ps, skew 59.2 ps; ``ring_clk`` 54.6 ps,
 4.5 ps. Those figures and the SS ones by group are in the integration
 notes (Port timing reference).
 
+``make views`` and ``make views REV=eco`` then ran in the same clone on
+these databases: 18 files of each revision in ``build/views-base`` and
+``build/views-eco``, 102 s for both.
+
 Time
 ----
 
-The run had taken over 6 h 10 min when this commit was written. The stage times of the top were longer than in
-the trials that led to the estimate of about 5 h 40 min: its tree stage
+The run took 6 h 25 min 39 s, from 21:36 to 04:01, and ended with "30
+passed, 0 failed" (``runs/excerpts/release_3_signoff.txt``). The top's
+stages took longer than in the trials that led to the estimate of about
+5 h 40 min: its tree stage
 took 44 min 32 s against 36 min (beside the lanes' sign-off and the
 second revision's lane), and its detailed route 1 h 44 min against 1 h
 25 min for the same route with the machine to itself (each iteration
 about 25% longer, in CPU time too). The lane's detailed route took 51 min
-against the expected half hour, beside trial eco-launch-1's ECO stage.
+at 15 threads, about as long as release-2's at 8 (52 min 48 s), beside
+trial eco-launch-1's ECO stage at 6 threads.

@@ -431,7 +431,7 @@ views, so those figures are estimates.
      - :doc:`tree-across-3`
    * - release-3 (make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 from a clean clone)
      - f337262 (cloned at c07b1f6, moved before the top's ECO stage)
-     - all four configurations signed off and recorded; release bars PASS on both lanes and the base top
+     - all four configurations signed off and recorded; release bars PASS on all four
      - lane +4.5; top +6.3
      - 0
      - lane +1.4; top +5.9

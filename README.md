@@ -23,15 +23,17 @@ the locked limits are present, built and signed off at commit f337262.
 The clone was made at c07b1f6 and moved to f337262 during the top's tree
 stage, before the only stage that f337262 changes (the ECO stage, whose
 stamp holds f337262's script); `runs/release-3.rst` gives the reasons
-why every stage's result is that of f337262's sources. `runs/signoff.csv` holds that run's recorded
-figures.
+why every stage's result is that of f337262's sources. `runs/signoff.csv`
+holds that run's recorded figures, and `runs/excerpts/release_3_signoff.txt`
+its output.
 
 Both revisions are signed off at both levels. All four configurations
 read SIGNOFF PASS in the recorded runs (`mxu_lane-base` 28 passed,
 `mxu_lane-eco` 29, `mxu_top-base` 29, `mxu_top-eco` 30), and the release
 bars (`signoff run --release`, each in its own run) read SIGNOFF PASS on
-both lanes and the base top (29, 30 and 30 passed); the second
-revision's top release run had not ended when this commit was written. Every own check passed on both revisions (scan shift,
+all four (29, 30, 30 and 31 passed). `make views` collected the 18
+hand-off files of each revision from release-3's databases, outside the
+build (102 s for both). Every own check passed on both revisions (scan shift,
 four-state reset, flat timing, clock tree through the hierarchy,
 clock-path slew, SLVT share, utilisation, idle power, lane clock watch),
 and the pending list is empty: its three rows (flat timing, idle power,
@@ -43,7 +45,7 @@ on both revisions, and release-3 measured all three met.
 | lane sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
 | lane release bars | nothing open | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
 | top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (frozen: no change to the base top's netlist, placement, tree, pins or outline) | `signoff run --record` |
-| top release bars | nothing open | PASS, 30 passed | not ended at this commit | `signoff run --release` |
+| top release bars | nothing open | PASS, 30 passed | PASS, 31 passed | `signoff run --release` |
 | lane setup / hold | 0 ps, SS / FF, both modes | +4.5 ps / +1.4 ps | +2.9 ps / +1.4 ps | sign-off |
 | top setup / hold | 0 ps, SS / FF, both modes | +6.3 ps / +5.9 ps | +6.3 ps / +5.9 ps | sign-off |
 | flat timing through the hierarchy | 0 ps | setup +3.7 ps at SS, hold +5.6 ps at FF | setup +2.8 ps at SS, hold +5.6 ps at FF | `make check-flat-timing` |
@@ -68,9 +70,9 @@ on both revisions, and release-3 measured all three met.
 
 Open and noticed, none of which a sign-off check or own check fails on:
 
-- The build takes longer than a working session leaves: release-3 ran
-  over 6 h 10 min from its start, so a release run has to start at a session's
-  start and be the only large job on the machine.
+- The build takes longer than a working session leaves after its first
+  hour: release-3 ran 6 h 25 min 39 s, so a release run has to start at a
+  session's start and be the only large job on the machine.
 - The ECO stage's own view after its splits, before their route, reads
   timing wrongly: -640.7 ps in release-3's second round, against +6.3 ps
   at sign-off after the route (the likely cause, not checked, is the split
@@ -83,8 +85,6 @@ Open and noticed, none of which a sign-off check or own check fails on:
 - The router's independence of its thread count was shown on the lane's
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
-- `make views`, the hand-off folder, was not run on release-3's
-  databases; it last ran on run clean-4.
 - The design is about 39% over its planned size (144,779 cells
   synthesized against 104,000; the plan's Sizes section). A stream whose
   A and B groups collide in one bank runs at 73 to 82% of peak (design
@@ -113,10 +113,10 @@ record. The two last steps:
   sign-off with all its logic on SLVT.
 
 A clean build takes longer than one working session leaves after it
-starts: release-3 took over 6 h 10 min, with each level's detailed router alone
-at 15 threads (the router writes the same database at any thread count,
-run drt-threads-1). Runs end with the session, so the release run has to
-start at a session's start.
+starts: release-3 took 6 h 25 min 39 s, with each level's detailed
+router alone at 15 threads (the router wrote the same lane database at 7
+and at 8 threads, run drt-threads-1). Runs end with the session, so the
+release run has to start at a session's start.
 
 ## Tools
 
