@@ -64,6 +64,7 @@
       "build/eco-src/tb/mxu_tb_ring.sv",
       "build/eco-src/tb/mxu_tb_sink.sv",
       "build/eco-src/tb/mxu_tb_traffic.sv",
+      "build/eco-src/tb/mxu_tb_loadpath.sv",
       "build/eco-src/tb/mxu_tb_contest.sv"
     ],
     "inc": [],

@@ -63,7 +63,8 @@
       "tb/mxu_tb_resets.sv",
       "tb/mxu_tb_ring.sv",
       "tb/mxu_tb_sink.sv",
-      "tb/mxu_tb_traffic.sv"
+      "tb/mxu_tb_traffic.sv",
+      "tb/mxu_tb_loadpath.sv"
     ],
     "inc": [],
     "data": [

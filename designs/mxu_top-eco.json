@@ -73,6 +73,7 @@
       "build/eco-src/tb/mxu_tb_ring.sv",
       "build/eco-src/tb/mxu_tb_sink.sv",
       "build/eco-src/tb/mxu_tb_traffic.sv",
+      "build/eco-src/tb/mxu_tb_loadpath.sv",
       "build/eco-src/tb/mxu_tb_contest.sv"
     ],
     "inc": [],
@@ -89,7 +90,7 @@
       "+test=conflict",
       "+test=resets",
       "+test=ring",
-      "+test=errors",
+      "+test=errors,loadpath",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=resets +seed=4"

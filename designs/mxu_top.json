@@ -72,7 +72,8 @@
       "tb/mxu_tb_resets.sv",
       "tb/mxu_tb_ring.sv",
       "tb/mxu_tb_sink.sv",
-      "tb/mxu_tb_traffic.sv"
+      "tb/mxu_tb_traffic.sv",
+      "tb/mxu_tb_loadpath.sv"
     ],
     "inc": [],
     "data": [
@@ -88,7 +89,7 @@
       "+test=conflict",
       "+test=resets",
       "+test=ring",
-      "+test=errors",
+      "+test=errors,loadpath",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=resets +seed=4"

@@ -5,10 +5,10 @@
    mxu_tb_resets   u_resets ();
    mxu_tb_regs     u_regs ();
 +  mxu_tb_contest  u_contest ();
+   mxu_tb_loadpath u_loadpath ();
  
    // CLOCKS
-   // ring_clk is 10 ns with a phase that depends on the seed.
-@@ -191,7 +192,10 @@
+@@ -205,7 +206,10 @@
          u_cases.run_case("mma_paths");
        end
        "stalls":   u_ordering.run_stalls();

@@ -1,8 +1,8 @@
 --- a/tb/mxu_tb.sv
 +++ b/tb/mxu_tb.sv
-@@ -182,7 +182,10 @@
-     first_reset();
-     case (test)
+@@ -196,7 +196,10 @@
+   task automatic run_named(input string name);
+     case (name)
        "workload": u_traffic.run_workload();
 -      "reorder":  u_traffic.run_reorder();
 +      "reorder": begin

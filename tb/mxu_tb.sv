@@ -117,6 +117,7 @@ module mxu_tb;
   mxu_tb_cases    u_cases ();
   mxu_tb_resets   u_resets ();
   mxu_tb_regs     u_regs ();
+  mxu_tb_loadpath u_loadpath ();
 
   // CLOCKS
   // ring_clk is 10 ns with a phase that depends on the seed.
@@ -177,9 +178,22 @@ module mxu_tb;
   endtask
 
   // RUN LIST
+  // +test names one run, or several separated by commas that run in turn.
   task automatic run();
+    int start;
     first_reset();
-    case (test)
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        run_named(test.substr(start, i - 1));
+        bench::wait_idle();
+        start = i + 1;
+      end
+    finish_run();
+  endtask
+
+  task automatic run_named(input string name);
+    case (name)
       "workload": u_traffic.run_workload();
       "reorder":  u_traffic.run_reorder();
       "window": begin
@@ -202,10 +216,9 @@ module mxu_tb;
         u_ordering.run_random();
         u_cases.run_case("random");
       end
-      default:    bench::fail($sformatf("no run named %s", test));
+      "loadpath": u_loadpath.run_loadpath();
+      default:    bench::fail($sformatf("no run named %s", name));
     endcase
-    bench::wait_idle();
-    finish_run();
   endtask
 
   function automatic void finish_run();

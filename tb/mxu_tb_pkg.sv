@@ -86,6 +86,17 @@ package mxu_tb_pkg;
 
   stray_t      strays[$];
 
+  // lines that a directed run places on chosen edges, offered in list order
+  typedef struct {
+    longint     at;                // first edge on which the line is offered
+    bit [5:0]   tag;
+    bit [511:0] data;
+    bit         dropped;           // a repeat or stray that the block must drop
+  } script_t;
+
+  bit          ld_scripted;        // lines come from line_script alone
+  script_t     line_script[$];
+
   // loads holding tags in window order, for the early free count
   typedef struct {
     bit [5:0] base;
@@ -99,6 +110,7 @@ package mxu_tb_pkg;
   // EVENT LOG
   longint      line_cycle[64];     // last transfer of each tag
   longint      cmpl_cycle[256];    // last completion of each identifier
+  longint      disp_cycle[256];    // last dispatch of each identifier
   longint      mma_cmpl[$];        // completion cycles of matrix operations
   realtime     mma_cmpl_ns[$];
   bit          log_models;         // keep the model's output for a case comparison
@@ -140,6 +152,8 @@ package mxu_tb_pkg;
   // flushed.
   bit          clk_reset;
 
+  string       scenario;           // put before each failure of a directed scenario
+
   // Subroutines sit in a class because Verilator inlines package subroutines
   // at every call, which multiplies the bench's code many times over.
   class bench;
@@ -147,10 +161,10 @@ package mxu_tb_pkg;
     // REPORTING
     static function void fail(input string what);
       if (error_count == 0)
-        first_error = $sformatf("cycle %0d: %s", cycle, what);
+        first_error = $sformatf("cycle %0d: %s%s", cycle, scenario, what);
       error_count++;
       if (error_count <= 8)
-        $display("ERROR at %0t cycle %0d: %s", $time, cycle, what);
+        $display("ERROR at %0t cycle %0d: %s%s", $time, cycle, scenario, what);
     endfunction
 
     // RANDOM NUMBERS
@@ -202,6 +216,8 @@ package mxu_tb_pkg;
       order_mode = ORDER_IN;
       interleave = 0;
       ld_pause = 0;
+      ld_scripted = 0;
+      scenario = "";
       offering = 0;
       line_offering = 0;
       ident = 0;
@@ -211,8 +227,10 @@ package mxu_tb_pkg;
       ring_txn = 0;
       for (int t = 0; t < 64; t++)
         line_cycle[t] = -1;
-      for (int i = 0; i < 256; i++)
+      for (int i = 0; i < 256; i++) begin
         cmpl_cycle[i] = -1;
+        disp_cycle[i] = -1;
+      end
       clear_clk_state();
     endfunction
 
@@ -232,6 +250,7 @@ package mxu_tb_pkg;
       queued_uops.delete();
       pool.delete();
       strays.delete();
+      line_script.delete();
       window_loads.delete();
       held = '0;
       tail = '0;
@@ -285,6 +304,7 @@ package mxu_tb_pkg;
       bit [7:0]   id;
       uop = op.uop;
       id = uop[10:3];
+      disp_cycle[id] = cycle;
       entry.uop = uop;
       entry.holds_tags = 0;
       entry.tags = 0;
@@ -363,6 +383,13 @@ package mxu_tb_pkg;
       int choices [$];
       if (ld_pause)
         return 0;
+      if (ld_scripted) begin
+        if (line_script.size() == 0 || line_script[0].at > cycle)
+          return 0;
+        tag = line_script[0].tag;
+        data = line_script[0].data;
+        return 1;
+      end
       if (strays.size() > 0) begin
         tag = strays[0].tag;
         data = strays[0].data;
@@ -398,7 +425,19 @@ package mxu_tb_pkg;
     static function void line_taken(input bit [5:0] tag);
       count_lines++;
       line_cycle[tag] = cycle;
-      if (strays.size() > 0 && strays[0].tag == tag) begin
+      if (ld_scripted) begin
+        script_t line;
+        line = line_script.pop_front();
+        if (line.tag != tag)
+          fail($sformatf("bench line script out of step: tag %0d taken, %0d offered", tag, line.tag));
+        if (line.dropped) begin
+          foreach (pool[i])
+            if (6'(tag - pool[i].base) < 6'(pool[i].count) && !pool[i].sent[4'(tag - pool[i].base)])
+              fail($sformatf("bench sent tag %0d as a repeat before its load's own line", tag));
+          sticky_stray = 1;
+          return;
+        end
+      end else if (strays.size() > 0 && strays[0].tag == tag) begin
         if (owned_tag(tag))
           fail($sformatf("bench sent stray tag %0d that a load owns", tag));
         void'(strays.pop_front());
@@ -474,6 +513,7 @@ package mxu_tb_pkg;
     static function bit [7:0] next_ident();
       ident++;
       cmpl_cycle[ident] = -1;
+      disp_cycle[ident] = -1;
       return ident;
     endfunction
 
@@ -577,7 +617,7 @@ package mxu_tb_pkg;
 
     static function bit idle();
       return queued_uops.size() == 0 && !offering && inflight.size() == 0 && expect_beats.size() == 0 && pool.size() == 0
-             && strays.size() == 0;
+             && strays.size() == 0 && line_script.size() == 0;
     endfunction
 
     static task wait_idle(input int limit = 20000);
