@@ -221,9 +221,19 @@ edge 6 in each, six cycles after the line is taken at the port, within the
 specification's seven. An earlier version of this table left out the
 sequencer's command register and put the read at edge 5.
 
+Tag decode takes a line as its load's when, in the line's first cycle in the
+port register, its tag is in the window and has not delivered a line yet. A
+taken-tag bit per tag is set when a line is accepted and cleared when a load
+allocates the tag. The window takes a load's tags one edge after the dispatch,
+so a line taken at the dispatch edge is stray, and one taken at the next edge
+is the load's. Every other line is dropped and counted in ``stray_tag``, even
+if a younger load takes its tag while it waits in the port register.
+
 A line goes straight on when the distribution stage can take it, its load may
 write, and either the load is aligned or the line is the next one of the
-oldest misaligned load in flight. Every other line is written into the return
+oldest misaligned load in flight. A load's write flag is computed from the
+hazard compare at its allocation, so a line at the first edge after the
+dispatch can go straight on. Every other line is written into the return
 buffer at its tag's entry. The buffer is 64 entries of 512 bits in two
 ``fakeram7_64x256``, bits 255:0 beside the west lanes and 511:256 beside the
 east lanes.
@@ -232,7 +242,12 @@ A buffered line may leave when its load may write and, for a misaligned load,
 it is that load's next line and the load is the oldest misaligned one in
 flight. Its drain read then wins the single port. The drain is chosen one
 cycle ahead, and ``ld_ready`` is low for the cycle of the read, so the port
-register holds any line that arrives meanwhile.
+register holds any line that arrives meanwhile. It also holds that line
+through the next cycle, in which the drained line lands, and ``ld_ready`` is
+low then too. The line goes straight on in the cycle after the landing, so
+one drain costs the port two cycles and the port is back at a line a cycle
+after it. Written to the buffer instead, the line would need a drain of its
+own, and a continuous stream would lose every third cycle.
 
 The aligner keeps the previous line of the oldest misaligned load in a hold
 register. The oldest misaligned load is the oldest one that still has memory

@@ -47,6 +47,9 @@ module mxu_load_path
   logic                            lanes_ready;
 
   logic                            port_valid;
+  logic                            port_first;       // first cycle of the line in the port register
+  logic                            port_kept;        // the line was its load's in every cycle so far
+  logic                            port_hold;
   logic [5:0]                      port_tag;
   logic [LINE_BITS-1:0]            port_data;
   logic                            port_in_window;
@@ -73,6 +76,10 @@ module mxu_load_path
   logic [5:0]                      mis_tag;
   logic                            mis_candidate;
 
+  logic [NUM_TAGS-1:0]             taken;            // the tag's line has been accepted
+  logic [NUM_TAGS-1:0]             taken_next;
+  logic                            taken_active;
+  logic                            taken_clk;
   logic [NUM_TAGS-1:0]             buffered;
   logic [NUM_TAGS-1:0]             buffered_next;
   logic [QUEUE_DEPTH-1:0]          entry_drains_any;
@@ -128,17 +135,25 @@ module mxu_load_path
   assign lanes_ready = &ready_copy;
 
   // PORT REGISTER
-  // ld_ready is low only in a drain read cycle, which is the only cycle in
-  // which the port register keeps its line.
-  assign ld_fire = ld_valid & ld_ready;
+  // The port register keeps its line through a drain read and, unless the
+  // line is dropped, through the landing after it. A line that waited for
+  // the landing bypasses next instead of going to the buffer, which would
+  // cost another drain read. ld_ready is low in every cycle that can keep
+  // the line.
+  assign ld_fire   = ld_valid & ld_ready;
+  assign port_hold = port_valid & (drain_valid | (land_valid & port_live));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
+      port_first <= 1'b0;
+      port_kept  <= 1'b0;
       ld_ready   <= 1'b0;
     end else begin
-      port_valid <= ld_fire | (port_valid & drain_valid);
-      ld_ready   <= ~pick;
+      port_valid <= ld_fire | port_hold;
+      port_first <= ld_fire;
+      port_kept  <= port_live;
+      ld_ready   <= ~pick & ~(drain_valid & ~land_cancel & port_valid);
     end
   end
 
@@ -177,8 +192,11 @@ module mxu_load_path
   end
 
   // TAG DECODE
-  // A line counts as stray when its tag is outside the window or its load
-  // has already written every register line.
+  // A line is its load's when, in its first cycle in the port register,
+  // its tag is in the window and has not delivered a line yet. The window
+  // takes a load's tags one edge after its dispatch, so a line taken at
+  // the dispatch edge is stray. A line that was stray stays stray while it
+  // waits, even when a later load takes its tag.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry_kind
     assign entry_misaligned[e] = entry_offset[e] != 6'd0;
     assign entry_drains_any[e] = entry_may_write[e] & ~entry_misaligned[e];
@@ -187,18 +205,17 @@ module mxu_load_path
   assign port_in_window  = {1'b0, 6'(port_tag - tag_head)} < tags_used;
   assign port_slot       = tag_owner[port_tag];
   assign port_index      = 4'(port_tag - entry_base[port_slot]);
-  assign port_live       = port_valid & port_in_window & entry_live[port_slot];
+  assign port_live       = port_valid & port_in_window & ~taken[port_tag] & entry_live[port_slot]
+                         & (port_first | port_kept);
   assign port_misaligned = entry_misaligned[port_slot];
   assign port_in_order   = mis_owner_valid & port_slot == mis_owner & port_index == mis_next;
 
   // BYPASS SELECT
-  // A drained line lands in the align register in the cycle after its read,
-  // so the port line is written to the buffer instead of bypassing then.
-  assign port_go     = port_valid & ~drain_valid;
-  assign port_bypass = port_go & port_live & ~land_valid & align_free & entry_may_write[port_slot]
+  assign port_go     = port_valid & ~drain_valid & ~land_valid;
+  assign port_bypass = port_go & port_live & align_free & entry_may_write[port_slot]
                      & (~port_misaligned | port_in_order);
   assign port_write  = port_go & port_live & ~port_bypass;
-  assign port_drop   = port_go & ~port_live;
+  assign port_drop   = port_valid & ~drain_valid & ~port_live;
 
   assign ev_ld_line   = ld_fire;
   assign ev_stray_tag = port_drop;
@@ -233,6 +250,33 @@ module mxu_load_path
           mis_next <= mis_next + 4'd1;
         end
       end
+    end
+  end
+
+  // TAKEN TAGS
+  // Allocation clears a load's tags, and an accepted line sets its own.
+  always_comb begin
+    taken_next = taken & ~({NUM_TAGS{alloc_load}} & alloc_window);
+    if (port_bypass | port_write) begin
+      taken_next[port_tag] = 1'b1;
+    end
+  end
+
+  assign taken_active = alloc_load | port_bypass | port_write;
+
+  mxu_icg u_taken_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (taken_active),
+    .scan_en   (scan_en),
+    .gated_clk (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= taken_next;
     end
   end
 

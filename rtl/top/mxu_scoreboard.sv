@@ -49,6 +49,8 @@ module mxu_scoreboard
   logic [QUEUE_DEPTH-1:0][7:0]             pend_b_next;
   logic [QUEUE_DEPTH-1:0]                  pend_c_next;
   logic [QUEUE_DEPTH-1:0]                  may_write_next;
+  logic [QUEUE_DEPTH-1:0]                  writes_pending;
+  logic                                    may_write_new;
   logic                                    matrix_clk;
   logic                                    flag_clk;
 
@@ -66,6 +68,14 @@ module mxu_scoreboard
     assign new_reads_d[o]  = older & ((entry_mma[o] & (entry_vs1[o] == alloc_vd | entry_vs2[o] == alloc_vd))
                                     | (entry_store[o] & entry_vd[o] == alloc_vd));
   end
+
+  // A new load may write from its first cycle, so that a line at the first
+  // edge after its dispatch can bypass the return buffer.
+  for (genvar o = 0; o < QUEUE_DEPTH; o++) begin : g_pending
+    assign writes_pending[o] = entry_wmask[o] != 8'd0;
+  end
+
+  assign may_write_new = ~|((new_writes_d & writes_pending) | (new_reads_d & ~entry_reads_done));
 
   // HAZARD MATRICES
   // The new entry's row is filled and its column cleared, because it is
@@ -132,7 +142,7 @@ module mxu_scoreboard
     .gated_clk (flag_clk)
   );
 
-  // A new entry starts fully blocked until its first flags are computed.
+  // A new entry's read flags start fully blocked until their first compute.
   always_ff @(posedge flag_clk) begin
     if (!rst_n) begin
       pend_a    <= '1;
@@ -145,7 +155,7 @@ module mxu_scoreboard
           pend_a[e]    <= 8'hff;
           pend_b[e]    <= 8'hff;
           pend_c[e]    <= 1'b1;
-          may_write[e] <= 1'b0;
+          may_write[e] <= may_write_new;
         end else begin
           pend_a[e]    <= pend_a_next[e];
           pend_b[e]    <= pend_b_next[e];
