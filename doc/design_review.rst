@@ -184,9 +184,10 @@ Later findings
      - load port test (``make check-ldport``); the second revision's bench
        ``test=conflict``; the lane watcher (``make check-lane-watch``)
    * - R19
-     - With A and B in one bank of the lane that holds B, the B read of a
-       later step and the A read of the current step collide often, and a
-       stream of such operations ran at 73 to 82% of peak in a directed test.
+     - In a steady stream a command carries the A read of step ``s`` and
+       the B read of step ``s + 5``. With ``vs1 - vs2`` odd the two fall in
+       one bank of the lane that holds B at some steps, and a stream of such
+       operations ran at 73 to 82% of peak in a directed test.
      - medium
      - None in the RTL yet. The interface states the lost cycle, and the
        workload chooses registers whose groups do not collide.
@@ -370,3 +371,52 @@ writeback, on a load line, and on the second revision's withheld lines.
        1. It offers no misaligned load and no accumulating operation. Both
        revisions are built and signed off again.
      - ``make signoff``
+
+Load path findings
+------------------
+
+Three defects of the load path were seen at the ports of both revisions.
+Each input is legal by the interface or is a cache error whose handling the
+interface gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - A repeated tag of a load in flight was taken as that load's line. It
+       replaced a buffered first copy, bypassed into the aligner, or, for a
+       misaligned load, was counted as the next memory line, so the real
+       next line waited for ever.
+     - high
+     - A taken-tag bit per tag, set by an accepted line and cleared at
+       allocation, makes the repeat stray (plan, Load path).
+     - bench ``test=loadpath``: repeats of an aligned bypassed line, a
+       buffered line, and misaligned loads at offsets 5 and 17
+   * - R37
+     - A stray line held in the port register by drains was decoded when
+       it left, after a younger load had taken its tag, and was taken as
+       that load's line.
+     - high
+     - The line is classified in its first cycle in the port register and
+       stays stray while it waits.
+     - bench ``test=loadpath``: the stray line with the younger load 2 to 7
+       edges after it
+   * - R38
+     - Once a line passed the return buffer in a continuous stream, the
+       port took 2 lines in 3 cycles until the stream paused, and a matrix
+       stream beside a line a cycle of loads ran at 0.667 steps a cycle. A
+       line at the first edge after its load's dispatch started it, since
+       the load's write flag was still clear.
+     - high
+     - The port register holds a live line through the landing of a
+       drained line, and a new load's write flag comes from the hazard
+       compare at allocation.
+     - bench ``test=loadpath``: the matrix stream with lines from the first
+       edge, and with one such load among loads whose lines come from the
+       fourth, each at least 0.97 steps a cycle

@@ -213,8 +213,9 @@ a valid-only slotted ring. The node registers every slot, passes it on one
 ``ring_clk`` cycle later and answers the requests addressed to it in the
 first empty slot. A ring master must retry an answer with error code 2
 (busy), and gets error code 1 while the ``clk`` domain is in reset. An access
-completes in at most 12 ``ring_clk`` cycles. The packet format, the
-registers and every rule are in the interface note (Register ring).
+completes in at most 12 ``ring_clk`` cycles while empty slots pass the node.
+The packet format, the registers and every rule are in the interface note
+(Register ring).
 
 Estimates
 ---------

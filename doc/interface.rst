@@ -50,6 +50,20 @@ registers, not against the ``clk`` pin. The registers that face these ports
 outside the block must therefore be clocked with the same insertion delay as
 the block's registers. The integration notes give that latency per corner.
 
+Clocks
+------
+
+Either clock may run at any frequency up to its rated one, in any ratio. The
+only crossings are the ring's four-phase request and acknowledge and the
+``clk`` reset state, each through two flip-flop synchronizers. The answer and
+busy times of the ring node in ``ring_clk`` cycles (Register ring, Resets)
+hold while ``clk`` runs at least 9 times as fast as ``ring_clk``, as at the
+rated frequencies, and grow with a slower ``clk``.
+
+In functional mode ``ring_clk`` may stop while neither reset is asserted. An
+access in flight completes once it runs again, and the ``clk`` domain does
+not depend on it.
+
 Register file
 -------------
 
@@ -102,21 +116,25 @@ keeps the window tail by the same rule as the block, and ``tag_base`` must
 equal it. ``disp_ready`` is low while fewer than 9 tags are free, whatever the
 next micro-op is. Tags are freed in window order. A load's tags become free once all
 of its register lines have entered the lanes and every older load's tags are
-free, so the free tags are always the run that follows the tail. The cache returns each tag of a load exactly once, in any order,
-at any time after the load's dispatch, and may interleave the tags of
-different loads.
+free, so the free tags are always the run that follows the tail. A tag is
+free up to and including the edge of the dispatch that allocates it, so a
+line taken at the same edge as that dispatch is dropped as stray. The cache
+returns each tag of a load exactly once, in any order, from the first edge
+after the load's dispatch, and may interleave the tags of different loads.
 
 A load whose ``tag_base`` differs from the tail allocates no tags, writes
 nothing, and completes with the error bit set. A line whose tag is free, or whose
-load has already taken that tag's line, is accepted and dropped, and sets a
-status bit.
+load has already taken that tag's line, is accepted and dropped, and sets
+``stray_tag`` in ``STATUS`` within 2 cycles of its transfer, not counting
+cycles in which ``ld_ready`` is low.
 
 VSTORE
 ~~~~~~
 
 A store sends ``vs`` as 8 beats on ``st_``, line 0 first. ``st_data`` of beat
-``L`` is register line ``L``. The store completes when its last beat has been
-taken.
+``L`` is register line ``L``. Stores send their beats in dispatch order, the
+8 beats of a store without others between them. The store completes when its
+last beat has been taken.
 
 MMA
 ~~~
@@ -146,7 +164,8 @@ Every accepted micro-op gets exactly one completion, in dispatch order.
 bits         meaning
 ===========  =============================================================
 ``[7:0]``    identifier of the micro-op
-``[9:8]``    opcode bits ``[1:0]``: 1 load, 2 store, 3 matrix, 0 illegal
+``[9:8]``    opcode bits ``[1:0]`` of a legal micro-op (1 load, 2 store, 3 matrix),
+             0 for every illegal opcode
 ``[10]``     error: an illegal opcode, or a load whose ``tag_base`` was not the tail
 ``[15:11]``  zero
 ===========  =============================================================
@@ -194,15 +213,33 @@ Performance
 The peak rate is 64 multiply-accumulates a cycle, one matrix step in each lane
 each cycle. A lane loses a cycle when two reads of one command fall in one
 bank (A and B in the lane that holds B, or the old destination at the first
-step). Loads do not take bank read ports, so matrix operations run at full
-rate beside a line a cycle of load data. A stream of
-matrix operations chained behind concurrent loads keeps at least 85% of the
-peak rate.
+step). A command carries the B read of a later step than its A step, five
+steps ahead in a stream of operations whose operands are written, so such a
+stream of 16-step operations runs at peak when ``vs1 - vs2`` is even and at
+about 78% of peak when it is odd. Back to back, operations of 1, 2 and 4
+steps take about 4.4, 3.8 and 5.0 cycles each, and those of 8 and 16 steps
+run at peak. Loads do not take bank read ports, so matrix operations run at
+full rate beside a line a cycle of load data.
 
-A matrix step reads a line from a load within 7 cycles of the line's transfer
-on ``ld_``, when the block is otherwise idle. Seen at the ports, a single-step
-matrix operation whose last operand line arrives at edge ``t`` completes by
-edge ``t + 20``.
+Matrix work chained behind concurrent loads keeps at least 85% of the peak
+rate in the following workload. It has 48 operations of 16 steps without
+``acc``, which write v8 to v15 in turn and read A from v1, v3, v5 and v7 in
+turn and B from v17 and v19 alternately, so ``vs1 - vs2`` is even. After each
+operation an aligned load fills its A register again for the operation four
+later. The cache returns each load's lines in order, one a cycle from the
+first edge after the load's dispatch, and neither dispatch nor completions
+are held. The rate counts the steps completed between the 9th and the 48th
+matrix completion.
+
+A line goes straight to the aligner unless its load must wait for an older
+micro-op or, for a misaligned load, a higher memory line came before it. Such
+a line reaches a matrix step that reads it within 7 cycles of its transfer on
+``ld_``, when the block is otherwise idle. Seen at the ports, with
+``cmpl_ready`` high and the block otherwise idle, a single-step matrix
+operation completes by edge ``t + 20``, where ``t`` is the edge of the last
+line of the load that it reads, when that load is aligned or its memory lines
+come in line order. Lines of a misaligned load in another order wait in the
+return buffer, and the completion then comes up to 29 edges after ``t``.
 
 Register ring
 -------------
@@ -227,11 +264,18 @@ into the first empty slot. Otherwise it replaces the request in the same slot
 with an error answer: code 1 while ``clk`` is in reset, code 2 while the node
 is busy. Code 1 wins when both hold. Answers and packets of other kinds pass unchanged. An answer carries
 ``hops`` 0, the request's transaction number and address, and for a write done
-a data field of 0. An empty slot leaves with data 0.
+a data field of 0. A read request's data field is ignored. An empty slot
+leaves with data 0.
 
 The node does one access at a time. It crosses to ``clk`` with a four-phase
 request and acknowledge handshake, and holds the request and the answer stable
-while they cross. An access completes in at most 12 ``ring_clk`` cycles.
+while they cross. The node takes a request at the ``ring_clk`` edge that
+registers its slot (edge ``t``). The answer is ready by edge ``t + 12``
+(exactly ``t + 3`` at the rated frequencies), and the node puts it into the
+slot of the first edge from then on at which the incoming slot is empty, so it
+leaves on ``ring_out_data`` after that edge. An access therefore completes in
+at most 12 ``ring_clk`` cycles while an empty slot passes by edge ``t + 12``.
+With a full ring the answer waits for the first empty slot.
 
 ==========  ===============  ======  ======  ===================================================
 address     name             access  reset   content
@@ -248,7 +292,7 @@ address     name             access  reset   content
 5           ``LOAD_LINES``   RO      0       lines taken on ``ld_`` while ``count_en``
 6           ``STORE_BEATS``  RO      0       beats taken on ``st_`` while ``count_en``
 7           ``COMPLETIONS``  RO      0       completions taken while ``count_en``
-8 to 15     --               --      --      read 0, writes ignored
+8 to 15     --               --      --      read 0, writes ignored and answered as done
 ==========  ===============  ======  ======  ===================================================
 
 The micro-ops held are those accepted whose completion has not been taken,
@@ -272,10 +316,11 @@ before it acts, and every register takes it synchronously.
 ===============  ===============================  ==============================================
 reset            minimum length                   effect
 ===============  ===============================  ==============================================
-``rst_n``        64 ``clk`` cycles, and at least  clears the ``clk`` domain: queue, tag window,
-                 4 ``ring_clk`` cycles            load path, return buffer state, store collect,
-                                                  lanes and status registers; the register
-                                                  file and buffer contents stay
+``rst_n``        64 ``clk`` cycles, and at least  clears the ``clk`` domain: queue, tag window
+                 4 ``ring_clk`` cycles            (the tail restarts at tag 0), load path, return
+                                                  buffer state, store collect, lanes and status
+                                                  registers; the register file and buffer
+                                                  contents stay
 ``ring_rst_n``   4 ``ring_clk`` cycles and 5      clears the ring node; an access in flight may
                  ``clk`` cycles                   or may not take effect and gets no answer
 both together    the longer of the two            both
@@ -285,20 +330,26 @@ The ``clk`` domain enters reset at most 6 ``clk`` cycles after ``rst_n`` falls,
 and leaves it at most 6 cycles after ``rst_n`` rises. From then on,
 ``disp_ready`` and ``ld_ready`` are low and ``cmpl_valid`` and ``st_valid`` are
 low, until the domain leaves reset. A micro-op, line, beat or completion in
-flight when reset begins is lost. The first cycle with ``disp_ready`` or
-``ld_ready`` high after reset accepts a transfer as usual.
+flight when reset begins is lost. An idle block raises ``disp_ready`` and
+``ld_ready`` as the domain leaves reset, and the first cycle with either high
+accepts a transfer as usual.
 
-While the ``clk`` domain is in reset, the ring node answers every request for
-it with error code 1. A request that the node took before ``rst_n`` fell may be
-answered with error code 1 instead of its result, and a write answered so may
-have taken effect before the reset. ``ring_rst_n`` alone leaves
-the ``clk`` domain running, and ``rst_n`` alone leaves the ring passing
+The ring node answers error code 1 to every request that it captures from 3
+``ring_clk`` cycles after the ``clk`` domain enters reset until ``rst_n``
+rises, and may answer code 1 from the fall of ``rst_n`` until 3 ``ring_clk``
+cycles after the domain leaves reset. A request that the node took before
+``rst_n`` fell may be answered with error code 1 instead of its result, and a
+write answered so may have taken effect before the reset. ``ring_rst_n`` alone
+leaves the ``clk`` domain running, and ``rst_n`` alone leaves the ring passing
 packets.
 
-While the ring domain is in reset, ``ring_out_valid`` is 0 and incoming
-packets are dropped. The node leaves reset at most 5 ``ring_clk`` cycles after
-``ring_rst_n`` rises. For up to 6 ``ring_clk`` cycles after an answer the node
-may still answer busy, so a ring master retries a busy answer.
+The ring domain is in reset from the 4th ``ring_clk`` edge after
+``ring_rst_n`` falls, and the node leaves reset at most 5 ``ring_clk`` cycles
+after ``ring_rst_n`` rises. While the ring domain is in reset,
+``ring_out_valid`` and ``ring_out_data`` are 0 and incoming packets are
+dropped. The node may still answer busy for up to 6 ``ring_clk`` cycles after
+an answer and after the node leaves reset, so a ring master retries a busy
+answer.
 
 Scan
 ----

@@ -729,14 +729,24 @@ Changes after the freeze:
   which the load line needs (the clock watch's ``no_hold`` case fails
   without it). The lane trunk of the flow ends at the four gates, which
   stand beside the lane pins.
+- The load path classifies a line in its first cycle in the port register,
+  keeps a taken-tag bit per tag, and holds a live line through the landing
+  of a drained line (Load path). A new load's write flag comes from the
+  hazard compare at its allocation. The reason is the bench's ``loadpath``
+  run, which fails on the RTL before the change: a repeated tag of a load
+  in flight replaced the first copy's data or hung a misaligned load, a
+  stray line held by drains was taken by a younger load, and a matrix
+  stream beside a line a cycle of loads ran at 0.667 steps a cycle. The
+  change adds 64 taken-tag flip-flops and their clock gate, three port
+  flip-flops and the write-flag compare at the top. The lane is unchanged.
 
 Second revision
 ---------------
 
 The second revision changes only the lane's bank write arbiter
-(``mxu_lane_wrarb``). The base revision's RTL and testbench stay frozen, so
-the change and every bench case that it needs are patches in ``eco/``, one for
-each concern. ``make eco-src`` copies ``rtl/`` and ``tb/`` into ``build/eco-src``,
+(``mxu_lane_wrarb``). Both revisions share the RTL and testbench of the
+base, so the change and every bench case that it needs are patches in
+``eco/``, one for each concern. ``make eco-src`` copies ``rtl/`` and ``tb/`` into ``build/eco-src``,
 applies the patches there and rewrites only the files whose content changed.
 The sign-off configurations ``mxu_lane-eco`` and ``mxu_top-eco`` read that
 copy and include the same locked limits as the base.

@@ -86,9 +86,9 @@ Open and noticed, none of which a sign-off check or own check fails on:
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
 - The design is about 39% over its planned size (144,779 cells
-  synthesized against 104,000; the plan's Sizes section). A stream whose
-  A and B groups collide in one bank runs at 73 to 82% of peak (design
-  review R19).
+  synthesized against 104,000; the plan's Sizes section). A stream of
+  operations with `vs1 - vs2` odd, whose A and B groups then collide in one
+  bank, runs at 73 to 82% of peak (design review R19).
 - The RTL is frozen at commit 632355c; the two changes since, to the
   lane's assertions and the lane clock gates, are listed with their
   reasons in the plan (RTL freeze).
