@@ -326,6 +326,7 @@ proc mxu_balance_clock {clock tolerance rounds} {
       set target $latest
     }
     set inserted {}
+    set inserts {}
     dict for {key group} $groups {
       lassign $group arrival loads
       if {$arrival >= $target - $tolerance || $key in $settled} {
@@ -363,9 +364,20 @@ proc mxu_balance_clock {clock tolerance rounds} {
       foreach load $loads {
         lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
       }
+      lappend inserts $key $cell $pins [lindex $loads 0]
+    }
+
+    # A full route follows every insert, so the inserts run on placement
+    # wires. On routed wires each insert_buffer routed its new net on its
+    # own, and the maze router stopped on one of them (GRT-0183) in run
+    # release-4.
+    if {[mxu_clock_routed] eq "full"} {
+      estimate_parasitics -placement
+    }
+    foreach {key cell pins load} $inserts {
       set name clkbal_${round}_[expr {[llength $inserted] + 1}]
       insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
-      lappend inserted $key [mxu_net_driver [[lindex $loads 0] getNet]]
+      lappend inserted $key [mxu_net_driver [$load getNet]]
     }
 
     # Overshoot
