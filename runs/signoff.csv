@@ -1,9 +1,9 @@
 name,figure,value
-mxu_lane-base,bench_busy_end_ns,1121.56
-mxu_lane-base,bench_busy_start_ns,428.291
-mxu_lane-base,bench_cycles,1545
-mxu_lane-base,bench_idle_end_ns,1715.94
-mxu_lane-base,bench_idle_start_ns,1271.54
+mxu_lane-base,bench_busy_end_ns,1092.67
+mxu_lane-base,bench_busy_start_ns,399.405
+mxu_lane-base,bench_cycles,1518
+mxu_lane-base,bench_idle_end_ns,1685.94
+mxu_lane-base,bench_idle_start_ns,1241.54
 mxu_lane-base,bench_mac_throughput_pct,100
 mxu_lane-base,cell_area_um2,3683.3
 mxu_lane-base,core_area_um2,8271.18
@@ -12,16 +12,16 @@ mxu_lane-base,excepted_endpoints,0
 mxu_lane-base,exceptions,1
 mxu_lane-base,hold_slack_ns,0.001365
 mxu_lane-base,period_ns,1.111
-mxu_lane-base,power_mw,32.6568
+mxu_lane-base,power_mw,32.692
 mxu_lane-base,setup_slack_ns,0.004544
 mxu_lane-base,synth_cells,25359
 mxu_lane-base,timed_endpoints,18410
 mxu_lane-base,wire_length_um,206246
-mxu_lane-eco,bench_busy_end_ns,1121.56
-mxu_lane-eco,bench_busy_start_ns,428.291
-mxu_lane-eco,bench_cycles,1545
-mxu_lane-eco,bench_idle_end_ns,1715.94
-mxu_lane-eco,bench_idle_start_ns,1271.54
+mxu_lane-eco,bench_busy_end_ns,1092.67
+mxu_lane-eco,bench_busy_start_ns,399.405
+mxu_lane-eco,bench_cycles,1518
+mxu_lane-eco,bench_idle_end_ns,1685.94
+mxu_lane-eco,bench_idle_start_ns,1241.54
 mxu_lane-eco,bench_mac_throughput_pct,100
 mxu_lane-eco,cell_area_um2,3685.09
 mxu_lane-eco,core_area_um2,8271.18
@@ -31,7 +31,7 @@ mxu_lane-eco,excepted_endpoints,0
 mxu_lane-eco,exceptions,1
 mxu_lane-eco,hold_slack_ns,0.001364
 mxu_lane-eco,period_ns,1.111
-mxu_lane-eco,power_mw,32.6607
+mxu_lane-eco,power_mw,32.696
 mxu_lane-eco,setup_slack_ns,0.00292
 mxu_lane-eco,synth_cells,25192
 mxu_lane-eco,timed_endpoints,18420

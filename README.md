@@ -17,28 +17,18 @@ The picture is written by `make top-picture REPORT_STAGE=6_final`
 
 ## Status
 
-Figures from run release-3 (`runs/release-3.rst`): `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` on a clean clone, started where
-the locked limits are present, built and signed off at commit f337262.
-The clone was made at c07b1f6 and moved to f337262 during the top's tree
-stage, before the only stage that f337262 changes (the ECO stage, whose
-stamp holds f337262's script); `runs/release-3.rst` gives the reasons
-why every stage's result is that of f337262's sources. `runs/signoff.csv`
-holds that run's recorded figures, and `runs/excerpts/release_3_signoff.txt`
-its output.
+The load path was repaired at commit 2af5c19 (plan, RTL freeze; design
+review R36 to R38), and its layout needed the clock balance fix of commit
+701ecb8. Run release-4 (`runs/release-4.rst`) builds and signs off both
+levels of both revisions at 701ecb8. Its lanes are signed off: SIGNOFF PASS
+for `mxu_lane-base` (28 passed, +4.5 / +1.4 ps) and `mxu_lane-eco` (29
+passed, +2.9 / +1.4 ps), and their release bars pass (29 and 30).
+`runs/signoff.csv` holds the lanes' figures from that run and the tops'
+from run release-3.
 
-Both revisions are signed off at both levels. All four configurations
-read SIGNOFF PASS in the recorded runs (`mxu_lane-base` 28 passed,
-`mxu_lane-eco` 29, `mxu_top-base` 29, `mxu_top-eco` 30), and the release
-bars (`signoff run --release`, each in its own run) read SIGNOFF PASS on
-all four (29, 30, 30 and 31 passed). `make views` collected the 18
-hand-off files of each revision from release-3's databases, outside the
-build (102 s for both). Every own check passed on both revisions (scan shift,
-four-state reset, flat timing, clock tree through the hierarchy,
-clock-path slew, SLVT share, utilisation, idle power, lane clock watch),
-and the pending list is empty: its three rows (flat timing, idle power,
-skew through the hierarchy) were to stay until a clean build measured them
-on both revisions, and release-3 measured all three met.
+The top is not yet signed off at this RTL. The table's top figures are
+release-3's, built at commit f337262 with the load path before its repair
+(`runs/release-3.rst`); they describe that layout, not this RTL.
 
 | target | limit | base | second revision | source |
 |---|---|---|---|---|
@@ -63,7 +53,7 @@ on both revisions, and release-3 measured all three met.
 | second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved (8 removed, 397 nets routed again) | sign-off |
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
-| load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.235 / 3 in directed contests | `make check-lane-watch` at commit 68a603e |
+| load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.236 / 3 in directed contests | `make check-lane-watch` at commit 701ecb8 |
 | line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.6%, without exclusions | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | sign-off |
 | cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 43,343 synthesized (144,779 in all); 27,689 and 53,144 placed | lane 25,192 synthesized, 27,701 placed | sign-off |
@@ -89,9 +79,24 @@ Open and noticed, none of which a sign-off check or own check fails on:
   synthesized against 104,000; the plan's Sizes section). A stream of
   operations with `vs1 - vs2` odd, whose A and B groups then collide in one
   bank, runs at 73 to 82% of peak (design review R19).
-- The RTL is frozen at commit 632355c; the two changes since, to the
-  lane's assertions and the lane clock gates, are listed with their
-  reasons in the plan (RTL freeze).
+- The RTL is frozen at commit 632355c; the three changes since, to the
+  lane's assertions, the lane clock gates and the load path, are listed
+  with their reasons in the plan (RTL freeze).
+- The Murphi model of the load return path (`model/load_return.m`) still
+  holds the port register only in a drain read cycle and has no taken-tag
+  bits; it was not updated for the load path's repair, and `make model`
+  was not run on it.
+- A misaligned load whose lines come out of line order reaches a chained
+  single-step operation's completion up to 29 edges after its last line
+  (interface, Performance, where the bound's conditions are stated).
+- The bench's monitor allows 9 cycles for `disp_ready` and `ld_ready` to
+  rise after reset, where the interface now gives 6; its ring checker
+  fails an access not answered within 12 `ring_clk` cycles even when no
+  empty slot passes, which the bench's ring never does.
+- After a ring reset that cuts off an access, with the two clocks close in
+  frequency, a narrow case may give the next access the cut-off access's
+  answer. Short simulations over clock ratios from 0.1 to 2.5 showed no
+  such answer, which is no proof either way.
 - Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
   the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
   of 30 (2 of 20) and the top 1 of 30 (3 of 20).
@@ -99,7 +104,19 @@ Open and noticed, none of which a sign-off check or own check fails on:
 ### How it got here
 
 The runs that led to this build are in `runs/runs.rst`, each with its
-record. The two last steps:
+record. The last steps:
+
+- The load path's repair (commit 2af5c19): a line is classified in its
+  first cycle in the port register, a taken-tag bit per tag makes a
+  repeated tag stray, a live line waits in the port register through a
+  drained line's landing, and a new load may write from its first cycle.
+  The bench's `loadpath` run fails on the RTL before it and passes after
+  it (the matrix stream beside a line a cycle of loads goes from 0.667 to
+  1.003 steps a cycle).
+- The clock balance's inserts run on placement wires where a full route
+  follows each round (commit 701ecb8); on the repaired load path's
+  placement, an insert's own route of its new net stopped the top's tree
+  stage (run release-4).
 
 - The tree through the hierarchy (trial tree-across-3): a step after the
   tree that moves a tree buffer left across a buffer SRAM back to its
