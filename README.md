@@ -49,7 +49,7 @@ release-3's, built at commit f337262 with the load path before its repair
 | scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains, the new flip-flops in them), pass (53 bits) | `make check-scan check-reset-x` |
 | SLVT share, all / lane / top | at most 35% | 29.1% / 31.1% / 25.0% | 29.1% / 31.1% / 25.0% | `make check-slvt` |
 | lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | 58.1% placed, 51.6% of the core | `make check-utilisation` |
-| power at the workload | none | lane 32.66 mW, top 158.2 mW with four lanes | lane 32.66 mW, top 158.2 mW | sign-off |
+| power at the workload | none | lane 32.69 mW (release-4), top 158.2 mW with four lanes (release-3) | lane 32.70 mW (release-4), top 158.2 mW (release-3) | sign-off |
 | second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved (8 removed, 397 nets routed again) | sign-off |
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
