@@ -81,7 +81,10 @@ its release bars           1,101 s     SIGNOFF PASS, 30 passed
 top build, first           1,037 s     FAIL in the tree stage (GRT-0183, above)
 top build, at 701ecb8      started     synthesis to placement as in the first;
                            18:04       tree stage 33 min 57 s, global route
-                                       9 min 54 s, then detailed route
+                                       9 min 54 s, detailed route 2 h 9 min
+                                       clean; the ECO stage's route left
+                                       violations (below) and was still
+                                       running at landing
 =========================  ==========  =========================================
 
 The lanes' figures are those of release-3 to the last digit of slack,
@@ -102,6 +105,67 @@ Global route then had no overflow (630,091 um, 27.2% of the resources),
 its repair met setup (+0.1 ps in the flow's own view) with 101 hold
 buffers.
 
-The detailed route passed through 30,663 violations at the end of its
-first pass (release-3: 26,480), 6,713 after the second and 5,057 at 80%
-of the third, with each pass taking 25 to 40 minutes at 15 threads.
+The detailed route ended clean after eight passes in 2 h 9 min at 15
+threads (release-3: 1 h 44 min), with 534,704 um of wire:
+
+=====  ==========
+pass   violations
+=====  ==========
+1      30,663 (release-3: 26,480)
+2      6,713
+3      5,374
+4      227
+5      19
+6, 7   3
+8      0
+=====  ==========
+
+Its second and third passes took about 30 minutes each, with nothing else
+of size on the machine. A CI trial ran beside its last passes, at a lower
+priority.
+
+ECO stage
+---------
+
+The ECO stage started at 20:57 from -24.5 ps of setup (``st_data``
+outputs) and -0.4 ps of hold. Its first round's edits reached +5.0 ps and
++4.1 ps in its own view::
+
+  eco: 59 setup swaps kept of 59
+  eco: 24 slew swaps
+  eco: 8 nets split
+  eco: 7294 endpoints under 20 ps of hold slack
+  eco: 392 hold swaps
+  eco: after, worst setup 5.0 ps, worst hold 4.1 ps
+  eco: 305 hold buffers
+
+That is 392 hold swaps and 305 hold buffers, against 71 and 57 in
+release-3's first round. Its route then stopped twice on a pin without an
+access point (DRT-1231), each time on a scan-enable pin of a register
+(``u_store_collect/g_quarter[0].u_quarter/g_entry[0].data[124]`` and
+``u_reset/lane_rst_n[2]``). The stage took out each named net's wires
+and routed again, the retry that run lane-gate-8 had left unproven. The
+third route ran, but ended with 3,209 violations (2,432 of them shorts
+and keep-outs on M2 to M4), unchanged through 61 passes, the last ones
+took no time. The stage then took out the 1,261 nets of its report and
+routed them again (its first round of two), at 10,447 violations after
+that route's first pass at 21:41. It had not ended when the session had
+to land, so the top has no ECO result, no GDS and no sign-off at this
+RTL.
+
+Not checked: why the scan-enable pins lost their access points. The
+likely cause is the hold swaps and buffers next to those registers. The
+sign-off command's notes on closing (``signoff help closing``, asap7)
+report an ECO route that took every wire out and kept the guides, which
+routed clean where a net-by-net retry did not; the stage does not do that
+yet.
+
+The detailed route before the ECO stage is in
+``runs/pictures/mxu_top_release4_route.png`` (``make top-picture
+REPORT_STAGE=5_2_route``, written beside the ECO stage).
+
+Not run
+-------
+
+The top's sign-off, its release bars and the second revision's top, the
+own checks of both revisions, the top's picture and ``make views``.

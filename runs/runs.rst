@@ -469,13 +469,13 @@ views, so those figures are estimates.
      - 0 after eight passes, as at 8 threads
      - the same database, byte for byte, as release-2's at 8 threads
      - :doc:`drt-threads-1`
-   * - release-4 (both levels again with the repaired load path; lanes signed off, top in detailed route at landing)
+   * - release-4 (both levels again with the repaired load path; lanes signed off, top's ECO route not ended)
      - 701ecb8 (lanes built at 9062720, whose lane sources are the same)
-     - lanes of both revisions signed off and through the release bars; top at detailed route
+     - lanes of both revisions signed off and through the release bars; top detailed route clean, ECO stage's route at 3,209 then 10,447 violations
      - lane +4.5; top at global route +0.1
      - 0 (lane)
      - lane +1.4; top at global route not read
      - 0
-     - lanes clean; top not yet routed
+     - lanes clean; top detailed route 0, ECO route not ended
      - lane as release-3; top 798 balance and 3,413 hold buffers to global route
      - :doc:`release-4`

@@ -26,9 +26,15 @@ passed, +2.9 / +1.4 ps), and their release bars pass (29 and 30).
 `runs/signoff.csv` holds the lanes' figures from that run and the tops'
 from run release-3.
 
-The top is not yet signed off at this RTL. The table's top figures are
-release-3's, built at commit f337262 with the load path before its repair
-(`runs/release-3.rst`); they describe that layout, not this RTL.
+The top is not signed off at this RTL. Release-4's top routed clean to
+the detailed route (global route without overflow and with setup met in
+the flow's view), but its ECO stage's route stopped twice on a pin
+without an access point, and the stage's retry left 3,209 violations; it
+had not ended when this was written. The table's top figures are
+release-3's, built at commit f337262 with the load path before its
+repair (`runs/release-3.rst`); they describe that layout, not this RTL.
+The second revision's top and the own checks were not run at this RTL
+either.
 
 | target | limit | base | second revision | source |
 |---|---|---|---|---|
@@ -62,7 +68,10 @@ Open and noticed, none of which a sign-off check or own check fails on:
 
 - The build takes longer than a working session leaves after its first
   hour: release-3 ran 6 h 25 min 39 s, so a release run has to start at a
-  session's start and be the only large job on the machine.
+  session's start and be the only large job on the machine. Release-4's
+  top route took 2 h 9 min. The stage stamps hold each input's path, so a
+  clone placed elsewhere with `build` linked to the same folder builds
+  every stage again.
 - The ECO stage's own view after its splits, before their route, reads
   timing wrongly: -640.7 ps in release-3's second round, against +6.3 ps
   at sign-off after the route (the likely cause, not checked, is the split
@@ -70,8 +79,9 @@ Open and noticed, none of which a sign-off check or own check fails on:
   places hold buffers, so a path short of hold behind a split net could
   be left without one.
 - The ECO stage's retry after a pin without an access point (DRT-1231)
-  stalled at 774 violations in run lane-gate-8 and has not been met since;
-  it is unproven.
+  fails: it stalled at 774 violations in run lane-gate-8, and at 3,209 in
+  release-4's top, after 392 hold swaps and 305 hold buffers, which
+  blocks the top's sign-off at this RTL.
 - The router's independence of its thread count was shown on the lane's
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
