@@ -146,7 +146,7 @@ access point (DRT-1231), each time on a scan-enable pin of a register
 ``u_reset/lane_rst_n[2]``). The stage took out each named net's wires
 and routed again, the retry that run lane-gate-8 had left unproven. The
 third route ran, but ended with 3,209 violations (2,432 of them shorts
-and keep-outs on M2 to M4), unchanged through 61 passes, the last ones
+and keep-outs on M2 to M4), unchanged through 61 passes, of which the last
 took no time. The stage then took out the 1,261 nets of its report and
 routed them again (its first round of two), at 10,447 violations after
 that route's first pass at 21:41. It had not ended when the session had
