@@ -470,6 +470,22 @@ proc eco_driver {net} {
   return NULL
 }
 
+# THE ROUTER'S OWN COPY
+# The detailed router keeps its own copy of the level between its commands in
+# one session, and reads only the changes from the database the next time.
+# A route that stopped on an error leaves its partial work and its markers in
+# that copy: in run release-4 the second attempt after DRT-1231 began at the
+# first one's 1,279 violations, and the third stayed at 3,209 through 61
+# passes. pin_access builds the copy again from the database, so each route
+# after the first in a session starts as in a session of its own.
+set ::eco_router_used 0
+proc eco_router_fresh {} {
+  if {$::eco_router_used} {
+    pin_access
+  }
+  set ::eco_router_used 1
+}
+
 # ROUNDS
 # The route of the new cells runs the router over the whole level, and the
 # wires that it moves move the timing of nets that it did not touch: in run
@@ -1016,34 +1032,40 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
     }
     # PIN ACCESS
     # The router can stop before its first pass on a pin of an untouched net
-    # that it finds without an access point (DRT-1231). That net's wires are
-    # taken out and the route is run again on the same guides, at most three
-    # times. Routing the level globally again before the retry made the
-    # router start over on most nets (run lane-gate-2: 23,141 violations after
-    # its first pass).
+    # that it finds without an access point (DRT-1231). That net's wires, and
+    # those of the other nets on the pin's cell, are taken out and the route
+    # is run again on the same guides, at most MXU_ECO_ROUTE_ATTEMPTS times
+    # (3 where unset). Routing the level globally again before the retry made
+    # the router start over on most nets (run lane-gate-2: 23,141 violations
+    # after its first pass).
     # The error carries only its number, so the pin is read from the
     # router's own output, which still goes to the log.
+    set attempts [eco_setting MXU_ECO_ROUTE_ATTEMPTS 3]
     for {set attempt 1} {1} {incr attempt} {
       file delete $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+      eco_router_fresh
       utl::teeStringBegin
       set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
       set output [utl::teeStringEnd]
       if {!$failed} {
         break
       }
-      if {$attempt >= 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+      if {$attempt >= $attempts || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
         error $message
       }
       set inst [$eco_block findInst $inst_name]
       if {$inst eq "NULL"} {
         error "eco: no cell $inst_name after: $message"
       }
-      set net [[$inst findITerm $pin_name] getNet]
-      puts "eco: $inst_name/$pin_name has no access point, route of [$net getName] taken out (attempt $attempt)"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend nets [$net getName]
+        }
       }
+      puts "eco: $inst_name/$pin_name has no access point, routes of [join $nets {, }] taken out (attempt $attempt)"
     }
 
     # LEFT VIOLATIONS
@@ -1088,6 +1110,7 @@ for {set ::eco_round 1} {$::eco_round <= $eco_rounds} {incr ::eco_round} {
       }
       puts "eco: route left violations, [llength $taken] nets taken out and routed again (round $round)"
       file delete $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+      eco_router_fresh
       detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 24 -verbose 1
     }
     set left 0

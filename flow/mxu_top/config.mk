@@ -114,3 +114,9 @@ export MXU_ECO_CLOCK_PIN_CELL = BUFx12_ASAP7_75t_SL
 export MXU_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export MXU_ECO_HOLD_BLOCK_MARGIN = 10
 export MXU_ECO_HOLD_PORT_MARGIN = 20
+
+# In run release-4 the ECO's route stopped on DRT-1231 at two scan-enable
+# pins in turn, each on a net that the ECO had not touched. Each attempt
+# costs the router's pin access and the start of its first pass (about
+# six minutes at the top), so the top allows eight.
+export MXU_ECO_ROUTE_ATTEMPTS = 8
