@@ -205,7 +205,8 @@ a ring access while the node is busy with another   answered with an error packe
 =================================================  ==========================================================
 
 Where several micro-ops could proceed together, the order between them is
-free. Only the completion order and the register file contents are defined.
+free. Only the completion order, the store beats and their order, and the
+register file contents are defined.
 
 Performance
 -----------
@@ -261,11 +262,12 @@ A read or write with ``hops`` above 0 passes on with ``hops`` one lower. One
 with ``hops`` 0 is for this node. If the node is idle and ``clk`` is out of
 reset, it takes the request, leaves the slot empty, and later puts its answer
 into the first empty slot. Otherwise it replaces the request in the same slot
-with an error answer: code 1 while ``clk`` is in reset, code 2 while the node
-is busy. Code 1 wins when both hold. Answers and packets of other kinds pass unchanged. An answer carries
-``hops`` 0, the request's transaction number and address, and for a write done
-a data field of 0. A read request's data field is ignored. An empty slot
-leaves with data 0.
+with an error answer: code 1 while ``clk`` is in reset, in the cycles that
+Resets gives, code 2 while the node is busy. Code 1 wins when both hold.
+Answers and packets of other kinds pass unchanged. An answer carries ``hops``
+0, the request's transaction number and address, and for a write done a data
+field of 0. A read request's data field is ignored. An empty slot leaves with
+data 0.
 
 The node does one access at a time. It crosses to ``clk`` with a four-phase
 request and acknowledge handshake, and holds the request and the answer stable
