@@ -19,20 +19,30 @@ Load return model
 -----------------
 
 ``model/load_return.m`` holds the spine load path of the design plan (Load
-path) and one lane's load port:
+path) cycle by cycle, and one lane's load port:
 
-* the sequencer queue with each load's tags, lines left, lines written and
-  registered hazard flag, and an abstract older access (a store or matrix
-  operation that reads or writes a register and finishes when the environment
-  says so)
+* the dispatch register, from which a micro-op is allocated one edge after
+  its dispatch, and the sequencer queue with each load's tags, lines left,
+  lines written and registered write flag, which a new load takes from the
+  hazard compare at its allocation. An older access is abstract (a store or
+  matrix operation that reads or writes a register and finishes when the
+  environment says so).
 * the circular tag window, with ``disp_ready`` low while fewer tags are free
   than a misaligned load takes
-* a cache that returns every tag once, in any order, from the cycle after its
-  dispatch, and holds a line until ``ld_ready`` takes it
-* the port register, tag decode, bypass select, the return buffer at the tag's
-  entry, the drain with ``ld_ready`` low for the read cycle (cancelled when the
-  align register is held, and never started while a lane's ready copy is low),
-  the align stage, the hold register of the oldest misaligned load and the
+* a cache that returns every tag's line once, in any order, and holds a line
+  until ``ld_ready`` takes it. It may also offer a line for the free tag at
+  the window's tail, which is the next load's line if that load is allocated
+  by the edge of the transfer and a stray line otherwise. This is also how a
+  line reaches the first edge after its load's dispatch.
+* the port register with its first-cycle and kept bits, the taken-tag bits,
+  tag decode, bypass select, the return buffer at the tag's entry and the
+  drainable vector, registered with the write flag of the cycle before
+* the drain, picked one cycle ahead, its read cycle and its landing cycle,
+  with ``ld_ready`` low for the read and for a landing behind a held line.
+  A landing is cancelled when the align register is held, no drain starts
+  in that cycle or while a lane's ready copy is low, and a live line waits
+  in the port register through a landing.
+* the align stage, the hold register of the oldest misaligned load and the
   distribution register
 * the lane port register and two skid entries, the lane's registered
   ``ld_ready`` and the top's registered copy of it, and a bank write that may
@@ -55,22 +65,48 @@ Six tags are the fewest that hold two misaligned loads at once. The checks are:
 * ownership: a tag is allocated to one load at a time, a buffer entry holds
   one line, a line's tag names the load that owns it, and a finished load
   leaves no line, tag or buffer entry behind
+* stray lines: every line is marked at its transfer as its load's own, a
+  repeat of a tag or a stray line. An own line is never dropped, and the
+  others are never taken. They are dropped, which raises ``stray_tag``, by
+  the first cycle after the transfer in which ``ld_ready`` is high.
 * data: the aligner combines memory lines ``L`` and ``L+1`` of the same load
   into register line ``L``, and each register line is written once
 * order: no load line reaches the bank before an older load into the same
   register has written all its lines, or before an older access to it is done
-* room: the port register and the lane skid never receive a line they cannot
-  hold
+* room: the port register keeps a line only while ``ld_ready`` is low, and
+  the lane skid never receives a line it cannot hold
+* bypass: a line is written into the buffer only when an older micro-op held
+  its register at the last edge, a higher memory line of a misaligned load
+  came first, or the align register is held
 * deadlock: from every state all micro-ops can still complete
 
-Covers show that the passing run reaches the cases of interest: tags wrapping
+With every check in one run the model took 265 seconds, too close to the
+limit on a shared machine, so we run it twice. ``load_return`` has the cache
+send no repeated tags. ``load_repeat`` lets the cache send a tag again right
+behind its first line, and lets the bank write lose only one cycle in a row.
+A repeat that comes later meets the same taken-tag bit.
+
+Covers show that the passing runs reach the cases of interest: tags wrapping
 around the window, two misaligned loads in flight, a drain read while the port
-register holds a line, a cancelled drain, a buffered misaligned line draining
-into the aligner, and the lane port register and both skid entries full.
+register holds a line, back-to-back drain reads behind a held line, a live
+line waiting through a landing, a cancelled landing, a buffered misaligned
+line draining into the aligner, a line at the first edge after its load's
+dispatch going straight on, a stray line waiting in the port register while a
+load takes its tag and then being dropped, a repeated tag dropped while its
+first line is buffered (``load_repeat``), and the lane port register and both
+skid entries full.
 
 The model leaves out the line data itself (lines carry their load and memory
-line number), byte alignment, stray tags, resets and the other three lanes,
-which see the same lines in the same cycles.
+line number), byte alignment, the ``STATUS`` register behind the drop, resets
+and the other three lanes, which see the same lines in the same cycles. The
+cache sends stray lines only for the tag at the window's tail, and a line at
+the first edge after a dispatch only for the load's first tag. Among aligned
+lines the drain takes the oldest load's lowest line, where the RTL takes the
+lowest tag number. The two differ only once the window wraps. The model
+frees a load's tags at the edge its last line leaves the distribution
+register, one edge before the RTL, and reads ``disp_ready`` from the current
+state instead of a register. Both let it reuse a tag earlier than the RTL
+can, never later.
 
 Sequencer model
 ---------------
@@ -141,27 +177,40 @@ conflict together one cycle late.
 Results
 -------
 
-=================  =======  =======  ===============================================
-run                states   seconds  outcome
-=================  =======  =======  ===============================================
-load_return        484,444  59       pass
-load_tags_freed    68,798   1        fails: a tag is allocated to one load at a time
-load_hazard_wait   469,744  77       fails: deadlock
-load_any_misalign  12,466   0        fails: hold register
-load_drain_port    2,397    0        fails: port register overrun
-load_late_ready    340,335  13       fails: lane skid overflow
-load_three_lost    73,657   2        fails: lane skid overflow
-seq_stream         535,354  56       pass
-seq_base           518,934  50       pass
-seq_three          753,163  130      pass
-seq_b_behind       513,320  146      fails: deadlock
-seq_no_reorder     496,779  18       fails: a step pops another step's B group
-=================  =======  =======  ===============================================
+==================  =========  =======  ===============================================
+run                 states     seconds  outcome
+==================  =========  =======  ===============================================
+load_return         1,060,675  143      pass
+load_repeat         844,400    123      pass
+load_tags_freed     386,135    9        fails: a tag is allocated to one load at a time
+load_hazard_wait    1,031,666  176      fails: deadlock
+load_any_misalign   17,174     0        fails: hold register
+load_drain_port     5,470      0        fails: port register overrun
+load_late_ready     732,883    21       fails: lane skid overflow
+load_three_lost     116,663    2        fails: lane skid overflow
+load_late_class     168,943    3        fails: a stray line is taken
+load_class_lost     29,235     1        fails: an own line is dropped
+load_repeat_taken   307        0        fails: a repeated tag is taken
+load_landing_write  54,101     1        fails: a line that could go on is buffered
+load_landing_ready  36,564     0        fails: port register overrun
+load_landing_drop   32,858     0        fails: a stray line is lost unflagged
+load_first_flag     339        0        fails: a line that could go on is buffered
+seq_stream          535,354    37       pass
+seq_base            518,934    34       pass
+seq_three           753,163    105      pass
+seq_b_behind        513,320    87       fails: deadlock
+seq_no_reorder      490,974    11       fails: a step pops another step's B group
+==================  =========  =======  ===============================================
 
 Seconds are for two threads, liveness included. The whole set, with
-generation and compilation, took 11 minutes 52 seconds on a shared machine. A
-failing run stops at the first error that a thread meets, so its state count
-changes from run to run.
+generation and compilation, took 14 minutes 46 seconds on a shared machine.
+The longest run, ``load_hazard_wait``, took 176 seconds. A failing run stops
+at the first error that a thread meets, so its state count changes from run
+to run.
+
+Both load runs pass with the load path as the RTL now has it. No
+counterexample of this set is a new finding for the RTL, because each comes
+from a run that breaks a rule on purpose.
 
 Findings
 --------
@@ -265,6 +314,29 @@ Rules confirmed by breaking them
   review (R3) already asks for the testbench run.
 * ``ld_ready`` is low in the cycle of a drain read. If it stays high, a line
   arrives while the port register still holds the one the drain displaced.
+* Tag decode classifies a line in its first cycle in the port register, and
+  a held line keeps that class. Decoded when it leaves the register, a stray
+  line held by drain reads is taken by a younger load that took its tag
+  meanwhile (``load_late_class``). Decoded afresh in every cycle, a load's
+  own line held by a drain read is dropped (``load_class_lost``). Testbench
+  case: the ``loadpath`` run's stray line held by drains, and its streams.
+* A taken-tag bit per tag makes a repeated tag of a load in flight stray.
+  Without it the repeat right behind the first copy is taken again
+  (``load_repeat_taken``). Testbench case: the ``loadpath`` run's repeated
+  tags, aligned and misaligned.
+* A live line waits in the port register through the landing of a drained
+  line, with ``ld_ready`` low, and a stray line is dropped in that cycle.
+  Written into the buffer instead, the line needs a drain of its own
+  (``load_landing_write``). With ``ld_ready`` high the cache overruns the
+  port register (``load_landing_ready``). A stray line neither held nor
+  dropped in a landing is lost without ``stray_tag`` (``load_landing_drop``).
+  Testbench case: the ``loadpath`` run's streams and its stray line held by
+  drains.
+* A new load's write flag comes from the hazard compare at its allocation.
+  Set low instead, a line taken at the first edge after the dispatch goes
+  into the buffer although nothing holds its register
+  (``load_first_flag``). Testbench case: the early load of the ``loadpath``
+  run's stream.
 * The lane drops ``ld_ready`` at the edge after which a skid entry holds a line.
   A lane that keeps it high with one skid entry in use receives a fourth line.
   With the early drop, the two skid entries cover two consecutive cycles in
@@ -293,10 +365,9 @@ The documents left these points open, and the models fix them as follows:
   the last line of the previous one is in the aligner.
 * The drain read is chosen at the edge before it, from the state that edge
   leaves, and only when every lane's ready copy was high in the cycle of the
-  choice. The port is busy in the read cycle even when the read is cancelled.
-  Among eligible buffered lines, the oldest load's lowest line goes first.
-* A new queue entry starts with its may-write flag low. In the model the cache
-  returns a tag from the cycle after its entry appears in the queue.
+  choice. The read's line lands in the align register in the next cycle. A
+  landing that the held align register stops is cancelled together with the
+  read behind it, and the port stays busy in both cycles.
 * A lane command waits as a whole while its step finds the B queue empty, no
   accumulator buffer is free or a read hits its skid. Its reads are granted
   together, one cycle late after a bank conflict.
@@ -329,15 +400,6 @@ Spec questions
 * A load completes when its lines have entered the lanes. In the ECO revision
   a line may then still wait in a lane's skid. Later reads of it are held in
   the lane, so the models found this safe.
-* With tags freed in window order, a completed load's tags are not yet free,
-  and a second line for one of them must be dropped as stray rather than
-  buffered. The interface note (Ordering) should define a stray line as one
-  whose tag is free or whose line was already taken.
-* The dispatch register of the design plan (Sequencer) allocates tags one cycle
-  after the dispatch transfer. The interface lets the cache return a tag at any
-  time after dispatch, so a line can reach tag decode at the edge after the
-  transfer. The tag table must be written by then, or that line is taken for a
-  stray.
 * With two lanes taking turns as B source, the B queue never held more than two
   groups, so the model says nothing about the plan's depth of 16 for four
   lanes. Likewise a destination line cleared on the first lane's ``wb_done``

@@ -17,12 +17,20 @@ fi
 # catches it.
 runs='
 load_return        load_return  -                               pass
+load_repeat        load_return  CACHE_REPEATS=true,MAX_LOST=1   pass
 load_tags_freed    load_return  TAGS_IN_ORDER=false             a tag is allocated to one load at a time
 load_hazard_wait   load_return  WAIT_IN_BUFFER=false            liveness property "every micro-op completes" violated
 load_any_misalign  load_return  OLDEST_MISALIGNED=false         the hold register
 load_drain_port    load_return  DRAIN_HOLDS_PORT=false          the cache is held while the port register waits
 load_late_ready    load_return  READY_LIMIT=2                   the lane has room for every line sent to it
 load_three_lost    load_return  MAX_LOST=3                      the lane has room for every line sent to it
+load_late_class    load_return  CLASSIFY_AT_ARRIVAL=false       a stray line is never taken by a load dispatched after it
+load_class_lost    load_return  KEEP_CLASS=false                the line of a load in flight is never dropped
+load_repeat_taken  load_return  CACHE_REPEATS=true,MAX_LOST=1,TAKEN_BITS=false  a repeated tag never replaces the first line of its tag
+load_landing_write load_return  PORT_WAITS_LANDING=false        a line is written into the buffer only when it cannot go straight on
+load_landing_ready load_return  LANDING_HOLDS_PORT=false        the cache is held while the port register waits
+load_landing_drop  load_return  DROP_IN_LANDING=false           a stray line is dropped and flagged
+load_first_flag    load_return  WRITE_FLAG_AT_ALLOCATION=false  a line is written into the buffer only when it cannot go straight on
 seq_stream         sequencer    -                               pass
 seq_base           sequencer    ECO=false                       pass
 seq_three          sequencer    SLOTS=3,PROGRAM=3,STEPS=1,COMMAND_SLOTS=2,B_QUEUE=4,B_SEQS=1,STORES=false,CONFLICTS=false,SKID_CASES=true  pass
