@@ -120,3 +120,9 @@ export MXU_ECO_HOLD_PORT_MARGIN = 20
 # costs the router's pin access and the start of its first pass (about
 # six minutes at the top), so the top allows eight.
 export MXU_ECO_ROUTE_ATTEMPTS = 8
+
+# FINAL
+# Hold swaps for paths into the lanes that flat timing reads short
+# (flow/mxu_top/flat_hold.tcl). The stage has no metal fill, so the script
+# writes the stage's database itself.
+export POST_DENSITY_FILL_TCL = $(MXU_FLOW)/mxu_top/flat_hold.tcl
