@@ -40,8 +40,8 @@ The views of both revisions follow from their routed levels
 (``build/mxu_LEVEL-base`` and ``build/mxu_LEVEL-eco``). Run clean-4 built
 and signed off all four, and ``make views`` collected the 18 files of each
 revision from them; run release-3 built and signed off all four again from
-a clean checkout, and ``make views`` collected both revisions' files from
-it.
+a clean checkout, and run release-5 signed off the present layouts, which
+``make views`` collects.
 
 Port timing reference
 ---------------------
@@ -85,55 +85,58 @@ data would need 623 + 555 + 35 ps at SS before any clock-to-output delay,
 which is more than the period, and the 512 load inputs would need hold delay
 for the whole insertion.
 
-The figures below come from run release-3 (commit f337262), the clean
-build of both levels, which signs off. They were read with the project's
-flat clock check (``make check-clock-tree``: both netlists, the lane's
-parasitics under each lane instance, the functional SDC with its
-derates), one corner a session: at SS as the check runs, and at FF by the
-same check with its session set to the fast corner (``--sessions
-fast:func``, its own output folder). Each figure is the late arrival of
-the rising edge at a register or SRAM clock pin, with the 5% late
-derate, in ps. The typical corner was not measured.
+The figures below come from run release-5 (commit c96b47d), whose layouts
+sign off. They were read with the project's flat clock check (``make
+check-clock-tree``: both netlists, the lane's parasitics under each lane
+instance, the functional SDC with its derates), one corner a session: at
+SS as the check runs, and at FF by the same check with its session set to
+the fast corner (``--sessions fast:func``, its own output folder). Each
+figure is the late arrival of the rising edge at a register or SRAM clock
+pin, with the 5% late derate, in ps. The typical corner was not measured.
 
 ======  ======================  ==========================  ===========================
 corner  ``clk`` port to the     ``clk`` port to the lanes'  ``ring_clk`` port to the
         top's registers         registers, mean of each     ring registers (mean)
         (mean, range)           lane (range)
 ======  ======================  ==========================  ===========================
-SS      444.4 (417.7 to 476.6)  448.7 to 458.0 (418.4 to    87.8
-                                477.9)
-FF      289.9 (270.7 to 321.8)  287.1 to 294.2 (262.6 to    52.4
-                                312.2)
+SS      415.8 (393.6 to 431.7)  425.2 to 442.2 (394.9 to    86.4
+                                462.1)
+FF      268.0 (253.1 to 282.8)  272.7 to 285.8 (248.1 to    51.0
+                                303.8)
 ======  ======================  ==========================  ===========================
 
-The mean over all 21,415 ``clk`` sinks is 449.7 ps at SS and 290.3 ps at
-FF. The spread through the hierarchy is 60.2 ps at SS (the plan's limit
-is 100 ps) and 59.2 ps at FF. At SS the latest sink is a register of
-lane 0's B queue (477.9 ps) and the earliest a counter register of the
-top's register block (417.7 ps); lanes 0 and 1, west of the spine, sit
-about 8 ps later than lanes 2 and 3. At FF the latest sink is an aligner
-register (321.8 ps) and the earliest the write clock of bank 2 in lane 2
-(262.6 ps). The second revision's layout reads the same insertion and
-skew at SS (477.9 and 60.2 ps); it was not read at FF.
+The mean over all 21,481 ``clk`` sinks is 426.5 ps at SS and 274.7 ps at
+FF. The spread through the hierarchy is 68.5 ps at SS (the plan's limit
+is 100 ps) and 55.7 ps at FF. Lanes 0 and 1, west of the spine, sit about
+16 ps later than lanes 2 and 3 at SS and 13 ps later at FF. At SS the
+latest sink is a register of lane 1's B queue (462.1 ps) and the earliest
+an aligner register of the top (393.6 ps). At FF the latest sink is a
+store data register of lane 1 (303.8 ps) and the earliest the write clock
+of bank 2 in lane 3 (248.1 ps). The second revision's layout reads the same
+insertion and skew at SS (462.1 and 68.5 ps); it was not read at FF.
 
 Sign-off of the top takes its port reference from the top's registers
 alone (the lanes are blocks there), so its outside registers are balanced
 to the first column; its own figure for the top's mean latency is
-417.4 ps at SS, from its port-reference registers. Flat timing of the same
-layout, through both levels, passes in both modes (setup +3.7 ps at SS,
-hold +5.6 ps at FF). The lane's Liberty views carry its internal latency
-in their arcs, so a lane is timed from its ``clk`` pin: its sign-off reads
-its registers' mean arrival from that pin at 249.9 ps at SS, 191.9 ps at
-TT and 160.5 ps at FF.
+390.4 ps at SS, from its port-reference registers. Flat timing of the same
+layout, through both levels, passes in both modes (setup +0.4 ps at SS,
+hold +5.6 ps at FF), after the hold swaps of the top's final stage. The
+lane's Liberty views carry its internal latency in their arcs, so a lane
+is timed from its ``clk`` pin: its sign-off reads its registers' mean
+arrival from that pin at 249.9 ps at SS, 191.9 ps at TT and 160.5 ps at
+FF. Flat timing reads lane 1's load port register later than its view
+gives, by up to 6.4 ps of hold at FF in release-5; an integrator timing
+paths into a lane from its views should keep that margin.
 
 Run lane-gate-6, with the tree of the flow before commit c65370b, read
 463.6 ps (437.6 to 513.6) for the top's registers at SS and 300.9 ps at
 FF, with the lanes at 425.8 to 427.3 ps at SS and a spread of 118.1 ps.
 The tree of the current flow moves a buffer left across a buffer SRAM
 back to its loads and balances each lane by the middle of its internal
-paths. Between the two builds the top's registers came about 19 ps
-earlier and the lanes 21 to 32 ps later at SS; the tree is the main
-change in the clock's path, though the two builds differ elsewhere too.
+paths. In run release-3, the first build with that tree, the top's
+registers came about 19 ps earlier than in lane-gate-6 and the lanes 21
+to 32 ps later at SS; the tree is the main change in the clock's path,
+though the two builds differ elsewhere too.
 
 Lane placement
 --------------
@@ -160,8 +163,8 @@ Scan
 Chains 0 to 15 run through the lanes, chain ``4k + i`` through chain ``i`` of
 lane ``k``. Chains 16 to 26 run through the top's ``clk`` registers and chain
 27 through the ring node. Their lengths and output polarity are in the
-interface note (Scan). The routed netlists of runs clean-4 and release-3
-have those lengths (``make check-scan``: the lane's 4 chains of 805 to 806 flops, the
+interface note (Scan). The routed netlists of runs clean-4, release-3 and
+release-5 have those lengths (``make check-scan``: the lane's 4 chains of 805 to 806 flops, the
 top's 28 chains of 68 to 806). The shift mode has these rules:
 
 * ``scan_en`` is 0 in functional mode, and sign-off times that mode with it
@@ -197,8 +200,8 @@ since their drops add:
 =======  =====  ==============================  =======
 level    share  signed off at                   run
 =======  =====  ==============================  =======
-lane     1.0%   0.23% on VDD, 0.23% on VSS      release-3
-top      2.0%   1.43% on VDD, 1.37% on VSS      release-3
+lane     1.0%   0.23% on VDD, 0.23% on VSS      release-5
+top      2.0%   1.43% on VDD, 1.37% on VSS      release-5
 =======  =====  ==============================  =======
 
 Both figures are conservative. Sign-off counts each register-file bank at
@@ -262,7 +265,7 @@ throughput from the bench's ``test=conflict`` and ``test=workload``. No line
 waits in the sustained workload. Where one waits, it is still written no
 later than a chained read of it needs it.
 The second revision's top is the base's layout and its lane keeps the
-base's tree. Its sign-off in run release-3 read SIGNOFF PASS with the
-same slack as the base (setup +6.3 ps at SS, hold +5.9 ps at FF) and a
+base's tree. Its sign-off in run release-5 read SIGNOFF PASS with the
+same slack as the base (setup +6.4 ps at SS, hold +6.4 ps at FF) and a
 drop of 1.43% on VDD and 1.37% on VSS, and its flat clock check read
-60.2 ps of skew at SS, as the base's.
+68.5 ps of skew at SS, as the base's.

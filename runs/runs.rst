@@ -479,3 +479,13 @@ views, so those figures are estimates.
      - lanes clean; top detailed route 0, ECO route not ended
      - lane as release-3; top 798 balance and 3,413 hold buffers to global route
      - :doc:`release-4`
+   * - release-5 (release-4's top through the ECO stage again and a final-stage hold swap; all four signed off)
+     - c96b47d (top's ECO stage at e8f27ab; lanes as release-4, signed off at 21d6faf)
+     - all four configurations signed off and through the release bars; own checks pass on both revisions
+     - lane +4.5; top +6.4
+     - 0
+     - lane +1.4; top +6.4; flat +5.6 after the swaps (-0.4 before)
+     - 0
+     - clean at both levels, both revisions; ECO route clean at its third attempt after two DRT-1231 stops
+     - top cells 7,458.7 um2; 334 and 16 ECO cells; 40 registers swapped in the final stage
+     - :doc:`release-5`

@@ -36,41 +36,41 @@ mxu_lane-eco,setup_slack_ns,0.00292
 mxu_lane-eco,synth_cells,25192
 mxu_lane-eco,timed_endpoints,18420
 mxu_lane-eco,wire_length_um,206393
-mxu_top-base,bench_busy_end_ns,1121.56
-mxu_top-base,bench_busy_start_ns,428.291
-mxu_top-base,bench_cycles,1545
-mxu_top-base,bench_idle_end_ns,1715.94
-mxu_top-base,bench_idle_start_ns,1271.54
+mxu_top-base,bench_busy_end_ns,1092.67
+mxu_top-base,bench_busy_start_ns,399.405
+mxu_top-base,bench_cycles,1518
+mxu_top-base,bench_idle_end_ns,1685.94
+mxu_top-base,bench_idle_start_ns,1241.54
 mxu_top-base,bench_mac_throughput_pct,100
-mxu_top-base,cell_area_um2,7622.19
+mxu_top-base,cell_area_um2,7458.72
 mxu_top-base,core_area_um2,59402.6
 mxu_top-base,die_area_um2,59962.5
 mxu_top-base,excepted_endpoints,940
 mxu_top-base,exceptions,14
-mxu_top-base,hold_slack_ns,0.005935
+mxu_top-base,hold_slack_ns,0.00635
 mxu_top-base,max_delays_ns,1.111
 mxu_top-base,period_ns,1.111
-mxu_top-base,power_mw,158.155
-mxu_top-base,setup_slack_ns,0.006334
-mxu_top-base,synth_cells,43343
-mxu_top-base,timed_endpoints,39152
-mxu_top-base,wire_length_um,565216
-mxu_top-eco,bench_busy_end_ns,1121.56
-mxu_top-eco,bench_busy_start_ns,428.291
-mxu_top-eco,bench_cycles,1545
-mxu_top-eco,bench_idle_end_ns,1715.94
-mxu_top-eco,bench_idle_start_ns,1271.54
+mxu_top-base,power_mw,157.487
+mxu_top-base,setup_slack_ns,0.006425
+mxu_top-base,synth_cells,42824
+mxu_top-base,timed_endpoints,39410
+mxu_top-base,wire_length_um,535604
+mxu_top-eco,bench_busy_end_ns,1092.67
+mxu_top-eco,bench_busy_start_ns,399.405
+mxu_top-eco,bench_cycles,1518
+mxu_top-eco,bench_idle_end_ns,1685.94
+mxu_top-eco,bench_idle_start_ns,1241.54
 mxu_top-eco,bench_mac_throughput_pct,100
-mxu_top-eco,cell_area_um2,7622.19
+mxu_top-eco,cell_area_um2,7458.72
 mxu_top-eco,core_area_um2,59402.6
 mxu_top-eco,die_area_um2,59962.5
 mxu_top-eco,excepted_endpoints,940
 mxu_top-eco,exceptions,14
-mxu_top-eco,hold_slack_ns,0.005935
+mxu_top-eco,hold_slack_ns,0.00635
 mxu_top-eco,max_delays_ns,1.111
 mxu_top-eco,period_ns,1.111
-mxu_top-eco,power_mw,158.171
-mxu_top-eco,setup_slack_ns,0.006334
-mxu_top-eco,synth_cells,43343
-mxu_top-eco,timed_endpoints,39152
-mxu_top-eco,wire_length_um,565216
+mxu_top-eco,power_mw,157.503
+mxu_top-eco,setup_slack_ns,0.006425
+mxu_top-eco,synth_cells,42824
+mxu_top-eco,timed_endpoints,39410
+mxu_top-eco,wire_length_um,535604

@@ -10,31 +10,30 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Routed top with its four lanes, run release-3](runs/pictures/mxu_top_release3.png)
+![Routed top with its four lanes, run release-5](runs/pictures/mxu_top_release5.png)
 
 The picture is written by `make top-picture REPORT_STAGE=6_final`
-(`scripts/picture.py`) from release-3's routed top.
+(`scripts/picture.py`) from release-5's routed top, before its final-stage
+swaps, which move no wire.
 
 ## Status
 
 The load path was repaired at commit 2af5c19 (plan, RTL freeze; design
-review R36 to R38), and its layout needed the clock balance fix of commit
-701ecb8. Run release-4 (`runs/release-4.rst`) builds and signs off both
-levels of both revisions at 701ecb8. Its lanes are signed off: SIGNOFF PASS
-for `mxu_lane-base` (28 passed, +4.5 / +1.4 ps) and `mxu_lane-eco` (29
-passed, +2.9 / +1.4 ps), and their release bars pass (29 and 30).
-`runs/signoff.csv` holds the lanes' figures from that run and the tops'
-from run release-3.
+review R36 to R38). Run release-5 (`runs/release-5.rst`) signs off all four
+configurations with that repair: SIGNOFF PASS for `mxu_lane-base` (28
+passed), `mxu_lane-eco` (29), `mxu_top-base` (29) and `mxu_top-eco`
+(30), and the release bars pass on all four (29, 30, 30, 31). Every
+own check passes on both revisions. The figures in the table and in
+`runs/signoff.csv` are release-5's.
 
-The top is not signed off at this RTL. Release-4's top routed clean to
-the detailed route (global route without overflow and with setup met in
-the flow's view), but its ECO stage's route stopped twice on a pin
-without an access point, and the stage's retry left 3,209 violations; it
-had not ended when this was written. The table's top figures are
-release-3's, built at commit f337262 with the load path before its
-repair (`runs/release-3.rst`); they describe that layout, not this RTL.
-The second revision's top and the own checks were not run at this RTL
-either.
+Release-5 is not one clean `make signoff`. Its lanes are release-4's
+layouts (built at commit 9062720, whose lane sources are those of the
+repair), signed off again at commit 21d6faf. Its top is release-4's detailed route taken through the ECO
+stage of commit e8f27ab, whose route now recovers from a pin without an
+access point, and through the final-stage hold swaps of commit c96b47d,
+which flat timing needed; the tops were signed off at c96b47d. The
+commits between change only the Murphi model, its document and the top's
+final stage. The run record says how each part was made.
 
 | target | limit | base | second revision | source |
 |---|---|---|---|---|
@@ -43,59 +42,76 @@ either.
 | top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (frozen: no change to the base top's netlist, placement, tree, pins or outline) | `signoff run --record` |
 | top release bars | nothing open | PASS, 30 passed | PASS, 31 passed | `signoff run --release` |
 | lane setup / hold | 0 ps, SS / FF, both modes | +4.5 ps / +1.4 ps | +2.9 ps / +1.4 ps | sign-off |
-| top setup / hold | 0 ps, SS / FF, both modes | +6.3 ps / +5.9 ps | +6.3 ps / +5.9 ps | sign-off |
-| flat timing through the hierarchy | 0 ps | setup +3.7 ps at SS, hold +5.6 ps at FF | setup +2.8 ps at SS, hold +5.6 ps at FF | `make check-flat-timing` |
-| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 477.9 ps, 60.2 ps | 477.9 ps, 60.2 ps | `make check-clock-tree` |
+| top setup / hold | 0 ps, SS / FF, both modes | +6.4 ps / +6.4 ps | +6.4 ps / +6.4 ps | sign-off |
+| flat timing through the hierarchy | 0 ps | setup +0.4 ps at SS, hold +5.6 ps at FF (-0.4 ps before the final-stage swaps) | setup +1.4 ps at SS, hold +5.6 ps at FF | `make check-flat-timing` |
+| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 462.1 ps, 68.5 ps | 462.1 ps, 68.5 ps | `make check-clock-tree` |
 | lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | 250.0 ps, 35.7 ps; 20.4 ps | sign-off |
-| top clock, port skew | port skew 55.6 ps | mean latency 417.4 ps, skew 54.9 ps; port skew 28.0 ps | 417.4 ps, 54.9 ps; 28.0 ps | sign-off |
-| clock pin slew | 60 ps at TT | lane 36.5 ps, top 29.0 ps | lane 36.5 ps, top 29.0 ps | sign-off |
+| top clock, port skew | port skew 55.6 ps | mean latency 390.4 ps, skew 34.9 ps; port skew 15.0 ps | 390.4 ps, 34.9 ps; 15.0 ps | sign-off |
+| clock pin slew | 60 ps at TT | lane 36.5 ps, top 21.6 ps | lane 36.5 ps, top 21.6 ps | sign-off |
 | DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | clean at both levels | sign-off |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23%; top 1.43% on VDD, 1.37% on VSS | sign-off |
-| idle-to-full standard-cell power | at most 15% | 10.3% (6.887 of 67.120 mW) | 10.3% (6.888 of 67.049 mW) | `make check-idle-power` |
+| idle-to-full standard-cell power | at most 15% | 9.9% (6.606 of 66.511 mW) | 9.9% (6.606 of 66.441 mW) | `make check-idle-power` |
 | scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains, the new flip-flops in them), pass (53 bits) | `make check-scan check-reset-x` |
-| SLVT share, all / lane / top | at most 35% | 29.1% / 31.1% / 25.0% | 29.1% / 31.1% / 25.0% | `make check-slvt` |
+| SLVT share, all / lane / top | at most 35% | 28.9% / 31.1% / 24.1% | 28.9% / 31.1% / 24.1% | `make check-slvt` |
 | lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | 58.1% placed, 51.6% of the core | `make check-utilisation` |
-| power at the workload | none | lane 32.69 mW (release-4), top 158.2 mW with four lanes (release-3) | lane 32.70 mW (release-4), top 158.2 mW (release-3) | sign-off |
+| power at the workload | none | lane 32.69 mW, top 157.5 mW with four lanes | lane 32.70 mW, top 157.5 mW | sign-off |
 | second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved (8 removed, 397 nets routed again) | sign-off |
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
 | load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.236 / 3 in directed contests | `make check-lane-watch` at commit 701ecb8 |
-| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.6%, without exclusions | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | sign-off |
-| cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 43,343 synthesized (144,779 in all); 27,689 and 53,144 placed | lane 25,192 synthesized, 27,701 placed | sign-off |
+| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.7%, without exclusions | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 16 of 20 | sign-off |
+| cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 42,824 synthesized (144,260 in all); 27,689 and 51,670 placed | lane 25,192 synthesized, 27,701 placed | sign-off, `make check-slvt` |
 
 Open and noticed, none of which a sign-off check or own check fails on:
 
 - The build takes longer than a working session leaves after its first
   hour: release-3 ran 6 h 25 min 39 s, so a release run has to start at a
   session's start and be the only large job on the machine. Release-4's
-  top route took 2 h 9 min. The stage stamps hold each input's path, so a
-  clone placed elsewhere with `build` linked to the same folder builds
-  every stage again.
+  top route took 2 h 9 min and release-5's ECO stage 57 min. The stage
+  stamps hold each input's path, so a clone placed elsewhere with `build`
+  linked to the same folder builds every stage again.
 - The ECO stage's own view after its splits, before their route, reads
   timing wrongly: -640.7 ps in release-3's second round, against +6.3 ps
   at sign-off after the route (the likely cause, not checked, is the split
   net's old extracted wire). The stage acts on that view only when it
   places hold buffers, so a path short of hold behind a split net could
   be left without one.
-- The ECO stage's retry after a pin without an access point (DRT-1231)
-  fails: it stalled at 774 violations in run lane-gate-8, and at 3,209 in
-  release-4's top, after 392 hold swaps and 305 hold buffers, which
-  blocks the top's sign-off at this RTL.
+- The ECO stage's route stops on a pin without an access point
+  (DRT-1231) and is run again. In release-5 it stopped on two scan-enable
+  pins that it had not touched and routed clean at the third attempt,
+  about 6 minutes lost each time. Why those pins lose their access points
+  was read from the router's code and the cell's layout (an M2 pin about
+  1 um wide across a boundary of the first pass's route boxes), not
+  proven by a run.
+- The ECO stage keeps 6 ps of hold at a lane's input pins in the top's
+  own view, and flat timing read 40 load data paths into lane 1 under
+  that, the worst at -0.4 ps. The final stage takes their 40 launching
+  registers to a slower flavor from a fixed list
+  (`flow/mxu_top/flat_hold.tcl`), made from release-5's flat timing. The
+  list fits this netlist only: the script stops when a register is
+  missing or has another cell, and a new layout needs the list made again
+  from its own flat timing. The ECO stage does not read flat timing.
+- The ECO stage keeps 20 ps of hold on paths from input ports, which put
+  268 of its 305 first-round hold buffers in release-5 on the load path's
+  port register (`port_data`, 11.8 to 20 ps before). Whether flat timing
+  needs that much there was not measured again.
 - The router's independence of its thread count was shown on the lane's
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
-- The design is about 39% over its planned size (144,779 cells
+- The design is about 39% over its planned size (144,260 cells
   synthesized against 104,000; the plan's Sizes section). A stream of
   operations with `vs1 - vs2` odd, whose A and B groups then collide in one
   bank, runs at 73 to 82% of peak (design review R19).
 - The RTL is frozen at commit 632355c; the three changes since, to the
   lane's assertions, the lane clock gates and the load path, are listed
   with their reasons in the plan (RTL freeze).
-- The Murphi model of the load return path (`model/load_return.m`) still
-  holds the port register only in a drain read cycle and has no taken-tag
-  bits; it was not updated for the load path's repair, and `make model`
-  was not run on it.
+- The Murphi model of the load return path follows the repaired RTL, and
+  `make model` passes (20 runs, 14 min 46 s at two threads). It runs the
+  repeated tags in a configuration of their own, sends stray lines only
+  for the tag at the window's tail, and leaves out the line data, the
+  `STATUS` register, resets and the other three lanes (protocol model
+  note, Load return model).
 - A misaligned load whose lines come out of line order reaches a chained
   single-step operation's completion up to 29 edges after its last line
   (interface, Performance, where the bound's conditions are stated).
@@ -109,7 +125,7 @@ Open and noticed, none of which a sign-off check or own check fails on:
   such answer, which is no proof either way.
 - Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
   the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
-  of 30 (2 of 20) and the top 1 of 30 (3 of 20).
+  of 30 (2 of 20) and the top 1 of 30 (4 of 20).
 
 ### How it got here
 
@@ -127,7 +143,14 @@ record. The last steps:
   follows each round (commit 701ecb8); on the repaired load path's
   placement, an insert's own route of its new net stopped the top's tree
   stage (run release-4).
-
+- The ECO stage's route builds the router's own copy of the level again
+  before each route after its first (commit e8f27ab). In release-4 a
+  route stopped by DRT-1231 had left its partial work in that copy, and
+  the retry stalled at 3,209 violations; in release-5 the third attempt
+  routed clean.
+- Hold swaps in the top's final stage for 40 paths into lane 1 that flat
+  timing read short (commit c96b47d): flat hold went from -0.4 ps to
+  +5.6 ps at FF, with setup unchanged at +0.4 ps (run release-5).
 - The tree through the hierarchy (trial tree-across-3): a step after the
   tree that moves a tree buffer left across a buffer SRAM back to its
   loads (`MXU_CTS_ACROSS_MACROS`), and each lane balanced by the middle of
