@@ -96,6 +96,13 @@ Open and noticed, none of which a sign-off check or own check fails on:
   268 of its 305 first-round hold buffers in release-5 on the load path's
   port register (`port_data`, 11.8 to 20 ps before). Whether flat timing
   needs that much there was not measured again.
+- The skew through the hierarchy grew from 60.2 ps (release-3) to 68.5
+  ps at SS in release-5, with lanes 0 and 1 about 16 ps later than lanes
+  2 and 3. The cause was not looked into.
+- Release-5 was not one clean build at one commit: the lanes were signed
+  off at commit 21d6faf on release-4's layouts, the tops at c96b47d on
+  release-4's detailed route (run record). A clean `make signoff` of the
+  present sources was not run.
 - The router's independence of its thread count was shown on the lane's
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
@@ -111,7 +118,9 @@ Open and noticed, none of which a sign-off check or own check fails on:
   repeated tags in a configuration of their own, sends stray lines only
   for the tag at the window's tail, and leaves out the line data, the
   `STATUS` register, resets and the other three lanes (protocol model
-  note, Load return model).
+  note, Load return model). The bench was not run against the model's
+  broken rules; the note names the bench case for each from reading the
+  bench.
 - A misaligned load whose lines come out of line order reaches a chained
   single-step operation's completion up to 29 edges after its last line
   (interface, Performance, where the bound's conditions are stated).
