@@ -259,11 +259,11 @@ bits           field
 =============  ======================================================
 
 A read or write with ``hops`` above 0 passes on with ``hops`` one lower. One
-with ``hops`` 0 is for this node. If the node is idle and ``clk`` is out of
-reset, it takes the request, leaves the slot empty, and later puts its answer
-into the first empty slot. Otherwise it replaces the request in the same slot
-with an error answer: code 1 while ``clk`` is in reset, in the cycles that
-Resets gives, code 2 while the node is busy. Code 1 wins when both hold.
+with ``hops`` 0 is for this node. If the node is idle, it takes the request,
+leaves the slot empty, and later puts its answer into the first empty slot. If
+it is busy, it replaces the request in the same slot with an error answer,
+code 2. Around a ``clk`` reset it answers code 1 instead, in the cycles that
+Resets gives, and code 1 wins over busy.
 Answers and packets of other kinds pass unchanged. An answer carries ``hops``
 0, the request's transaction number and address, and for a write done a data
 field of 0. A read request's data field is ignored. An empty slot leaves with
