@@ -247,7 +247,7 @@ $(ECO_TOP)/results/6_final.gds: $(ECO_LANE)/results/6_final.gds $(BASE_TOP)/resu
 
 
 # OWN CHECKS
--include tests/checks.mk tests/scan.mk tests/levels.mk tests/power.mk tests/eco.mk tests/lane_clock.mk
+-include tests/checks.mk tests/scan.mk tests/levels.mk tests/power.mk tests/eco.mk tests/lane_clock.mk tests/ring_reset.mk
 -include flow/handoff.mk
 
 .PHONY: clean-lane clean-top

@@ -273,7 +273,8 @@ The node does one access at a time. It crosses to ``clk`` with a four-phase
 request and acknowledge handshake, and holds the request and the answer stable
 while they cross. The node takes a request at the ``ring_clk`` edge that
 registers its slot (edge ``t``). The answer is ready by edge ``t + 12``
-(exactly ``t + 3`` at the rated frequencies), and the node puts it into the
+(``t + 3`` or ``t + 4`` at the rated frequencies, since each synchronizer
+may take a change one edge late), and the node puts it into the
 slot of the first edge from then on at which the incoming slot is empty, so it
 leaves on ``ring_out_data`` after that edge. An access therefore completes in
 at most 12 ``ring_clk`` cycles while an empty slot passes by edge ``t + 12``.
@@ -323,10 +324,15 @@ reset            minimum length                   effect
                                                   buffer state, store collect, lanes and status
                                                   registers; the register file and buffer
                                                   contents stay
-``ring_rst_n``   4 ``ring_clk`` cycles and 5      clears the ring node; an access in flight may
-                 ``clk`` cycles                   or may not take effect and gets no answer
+``ring_rst_n``   4 ``ring_clk`` cycles followed   clears the ring node; an access in flight may
+                 by 4 ``clk`` cycles              or may not take effect and gets no answer
 both together    the longer of the two            both
 ===============  ===============================  ==============================================
+
+The ``clk`` cycles of the ``ring_rst_n`` minimum count from the 4th
+``ring_clk`` edge of the pulse. The node may drop its request as late as that
+edge, and the ``clk`` side then needs 4 edges to drop its acknowledge. A shorter
+pulse can leave that acknowledge to answer the next request.
 
 The ``clk`` domain enters reset at most 6 ``clk`` cycles after ``rst_n`` falls,
 and leaves it at most 6 cycles after ``rst_n`` rises. From then on,

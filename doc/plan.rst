@@ -290,8 +290,8 @@ The ``clk`` domain's internal reset is synchronized into the ring domain. While
 access, and the ring side answers error code 1. The ring side never lowers the
 request before the acknowledge, because an acknowledge raised just after the
 request fell would otherwise answer the next access. At 900 MHz and 100 MHz an
-answer leaves 3 ``ring_clk`` cycles after its request's slot when that slot is
-empty, and the node takes its next request 6 cycles after the last one.
+answer leaves 3 or 4 ``ring_clk`` cycles after its request's slot when that
+slot is empty, and the node takes its next request 6 cycles after the last one.
 
 Resets
 ------
@@ -309,6 +309,17 @@ The minimum length of ``rst_n`` is 64 ``clk`` cycles and 4 ``ring_clk``
 cycles. The ``clk`` pipelines need only the tree's depth plus one cycle. The
 ring side needs its synchronizer of two ``ring_clk`` cycles to see the reset,
 and one more to abandon an access.
+
+A ring reset does lower the request while an acknowledge may be on its way.
+The minimum length of ``ring_rst_n`` is therefore 4 ``ring_clk`` cycles
+followed by 4 ``clk`` cycles. The node abandons its request by the 4th
+``ring_clk`` edge, and the ``clk`` side needs up to 4 edges after that to drop
+the acknowledge. A node that left reset earlier could take that late
+acknowledge as the answer to its next access. The proofs of ``make
+check-ring-reset`` hold with this length for any ratio of the two clocks.
+With 4 ``ring_clk`` and 5 ``clk`` cycles in any order they fail at equal
+frequencies and with ``clk`` up to 4 times as fast, and hold once ``clk`` runs
+at least 5 times as fast, as at the rated frequencies.
 
 Clocks
 ------

@@ -52,6 +52,12 @@ record $?
 step lane_clock_bad make check-lane-clock-bad
 record $?
 
+# RING RESET PROOFS
+step ring_reset make check-ring-reset
+record $?
+step ring_reset_bad make check-ring-reset-bad
+record $?
+
 wait $lane_function
 record $?
 wait $top_function

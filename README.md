@@ -128,10 +128,11 @@ Open and noticed, none of which a sign-off check or own check fails on:
   rise after reset, where the interface now gives 6; its ring checker
   fails an access not answered within 12 `ring_clk` cycles even when no
   empty slot passes, which the bench's ring never does.
-- After a ring reset that cuts off an access, with the two clocks close in
-  frequency, a narrow case may give the next access the cut-off access's
-  answer. Short simulations over clock ratios from 0.1 to 2.5 showed no
-  such answer, which is no proof either way.
+- The ring reset proofs (`make check-ring-reset`) cover `ring_rst_n`
+  alone, with the `clk` domain out of reset. `rst_n`, both resets together
+  and the error code 1 answers are checked by the bench only. The proofs
+  take a synchronizer's first stage to catch a change on time or one edge
+  late, and model no longer metastable state.
 - Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
   the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
   of 30 (2 of 20) and the top 1 of 30 (4 of 20).
@@ -181,14 +182,14 @@ release run has to start at a session's start.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, Yosys (with `read_slang`),
-Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
+Verilator, Icarus Verilog, SymbiYosys and Python 3. `make model` needs `rumur`
 (Debian package), and installs nothing itself.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels and both revisions with coverage and mutants, the lane through global placement with its flow checks, and `signoff --early` on both levels |
+| `make ci` | the test command: function checks of both levels and both revisions with coverage and mutants, the lane through global placement with its flow checks, `signoff --early` on both levels, and the ring reset proofs |
 | `make lane-place`, `make top-place` | a level through global placement, in `build/LEVEL-REV` |
 | `make lane-route`, `make top-route` | a level to GDS; the top reads the routed lane's views |
 | `make eco-src` | the second revision's sources: `rtl/` and `tb/` with every patch in `eco/` applied, in `build/eco-src` |
@@ -201,6 +202,7 @@ Verilator, Icarus Verilog and Python 3. `make model` needs `rumur`
 | `make test-own-checks` | each of the project's own checks on its bad input, each expected to fail |
 | `make test-checks` | each flow check on its bad input, each expected to fail |
 | `make model` | the Murphi models of the load return path and the sequencer |
+| `make check-ring-reset` | the ring node's proofs across ring resets at the minimum length, for any ratio of the two clocks (SymbiYosys, abc pdr); `check-ring-reset-bad` runs them on six bad inputs, each expected to fail |
 | `make report-idle-power` | the standard-cell power of both windows of `make check-idle-power` by clock gate, tree and register group (run record Idle power by clock group) |
 | `make check-ldport check-skid check-bad` | the load port test with withheld grants, the netlist check of its skid, and both on bad inputs |
 | `signoff run signoff/mxu_top.toml --only function` | the bench, coverage and mutants on the RTL |
