@@ -152,8 +152,8 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven from any
 source. ``rst_n`` must be held low for at least 64 ``clk`` cycles and 4
-``ring_clk`` cycles, and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles
-followed by 4 ``clk`` cycles. Both clocks must run during either reset, because every
+``ring_clk`` cycles, and ``ring_rst_n`` over at least 4 ``ring_clk`` edges and
+then 4 ``clk`` edges. Both clocks must run during either reset, because every
 register takes its reset on a clock edge. What each reset clears and when
 the ports take transfers again is in the interface note (Resets).
 

@@ -324,15 +324,16 @@ reset            minimum length                   effect
                                                   buffer state, store collect, lanes and status
                                                   registers; the register file and buffer
                                                   contents stay
-``ring_rst_n``   4 ``ring_clk`` cycles followed   clears the ring node; an access in flight may
-                 by 4 ``clk`` cycles              or may not take effect and gets no answer
+``ring_rst_n``   4 ``ring_clk`` edges, then 4     clears the ring node; an access in flight may
+                 ``clk`` edges                    or may not take effect and gets no answer
 both together    the longer of the two            both
 ===============  ===============================  ==============================================
 
-The ``clk`` cycles of the ``ring_rst_n`` minimum count from the 4th
-``ring_clk`` edge of the pulse. The node may drop its request as late as that
-edge, and the ``clk`` side then needs 4 edges to drop its acknowledge. A shorter
-pulse can leave that acknowledge to answer the next request.
+The ``ring_rst_n`` minimum counts rising edges that see the port low: 4 of
+``ring_clk``, then 4 of ``clk`` after the 4th ``ring_clk`` edge. The node may
+drop its request as late as that edge, and the ``clk`` side then needs 4 edges
+to drop its acknowledge. A shorter pulse can leave that acknowledge to answer
+the next request.
 
 The ``clk`` domain enters reset at most 6 ``clk`` cycles after ``rst_n`` falls,
 and leaves it at most 6 cycles after ``rst_n`` rises. From then on,

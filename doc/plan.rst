@@ -311,13 +311,13 @@ ring side needs its synchronizer of two ``ring_clk`` cycles to see the reset,
 and one more to abandon an access.
 
 A ring reset does lower the request while an acknowledge may be on its way.
-The minimum length of ``ring_rst_n`` is therefore 4 ``ring_clk`` cycles
-followed by 4 ``clk`` cycles. The node abandons its request by the 4th
+The minimum length of ``ring_rst_n`` is therefore 4 ``ring_clk`` edges
+followed by 4 ``clk`` edges. The node abandons its request by the 4th
 ``ring_clk`` edge, and the ``clk`` side needs up to 4 edges after that to drop
 the acknowledge. A node that left reset earlier could take that late
 acknowledge as the answer to its next access. The proofs of ``make
 check-ring-reset`` hold with this length for any ratio of the two clocks.
-With 4 ``ring_clk`` and 5 ``clk`` cycles in any order they fail at equal
+With 4 ``ring_clk`` and 5 ``clk`` edges in any order they fail at equal
 frequencies and with ``clk`` up to 4 times as fast, and hold once ``clk`` runs
 at least 5 times as fast, as at the rated frequencies.
 

@@ -91,12 +91,58 @@ t+3. With ideal synchronizers t+3 holds (269 s).
 Change
 ------
 
-The interface's minimum for ``ring_rst_n`` is now 4 ``ring_clk`` cycles
-followed by 4 ``clk`` cycles, counted from the 4th ``ring_clk`` edge, and the
+The interface's minimum for ``ring_rst_n`` is now 4 ``ring_clk`` edges
+followed by 4 ``clk`` edges, each a rising edge that sees the port low, and the
 answer at the rated frequencies is ready at t+3 or t+4. The RTL is
 unchanged. ``make check-ring-reset`` runs the four passing tasks and
 ``make check-ring-reset-bad`` the six failing ones, each of which must fail
 on the assertion named in ``tests/ring_reset.mk``; both run in CI.
+
+Bench
+-----
+
+The bench now follows the same text. A ring reset at the minimum falls at a
+random point between two ``ring_clk`` edges and rises once 4 ``ring_clk``
+edges and then 4 ``clk`` edges have seen it low (34.3 to 43.1 ns at the rated
+clocks, where it was 40 ns). A pulse of both resets also waits for that. An
+answer may reach its empty slot at t+3 or t+4, and busy answers are allowed
+for 6 cycles after an answer and after the node leaves reset, as the
+interface gives. The monitor now wants both ports open within 6 cycles after
+``rst_n`` rises (it allowed 9), and every port closed from the 7th edge after
+it falls (it checked from the 8th).
+
+Each change was run on the RTL and on broken copies of it (``signoff run
+signoff/mxu_top.toml --only bench``, 21 to 24 s each):
+
+==================================  ================  ==================
+input                               old bench         new bench
+==================================  ================  ==================
+RTL                                 PASS              PASS, 16 of 16
+one more stage on the ``clk``       PASS              PASS
+reset path
+two more stages                     PASS              FAIL at the first
+                                                      reset, all 12 runs
+acknowledge synchronizer of three   not run           PASS (answer at t+4)
+stages
+four stages (answer at t+5)         not run           FAIL, 6 runs
+==================================  ================  ==================
+
+Failure lines::
+
+  BENCH FAIL cycle 86: ports still closed 6 cycles after reset: disp_ready seen 0 ld_ready seen 0
+  BENCH FAIL cycle 195: answer to 00107d172869 missed the empty slot 4 cycles after the request
+
+One more reset stage is not caught, and cannot be from the ports: the
+interface's 6 cycles allow for a late synchronizer, which simulation never
+has, so the RTL opens its ports at cycle 5 and one more stage still meets the
+text. The same holds for one more acknowledge stage against t+4. The bench's
+coverage stays at 100% of lines and branches, and its mutants at 28 of 30
+(19 of 20 in control logic), the same three survivors as before.
+
+The bench runs at the rated clocks only, where the old reset length was
+already enough, so it never met the stale answer. It also still judges the
+node to be in reset from the 3rd ``ring_clk`` edge of a pulse, one edge
+before the interface's 4th.
 
 Not covered: ``rst_n`` and both resets together, and so the error code 1
 answers; a synchronizer stage that stays metastable for longer than one

@@ -52,7 +52,7 @@ module mxu_tb_monitor
     // IN RESET
     // The domain is in reset 6 cycles after rst_n falls, so from the 7th
     // sampled edge every port is closed, until the edge after rst_n rises.
-    if (checking && low_edges >= 7) begin
+    if (checking && low_edges >= 6) begin
       if (disp_ready || ld_ready)
         bench::fail($sformatf("in reset: disp_ready %b ld_ready %b", disp_ready, ld_ready));
       if (cmpl_valid || st_valid)
@@ -60,11 +60,13 @@ module mxu_tb_monitor
     end
 
     // LEAVING RESET
-    if (since_rise <= 9) begin
+    // The domain leaves reset at most 6 cycles after rst_n rises and opens
+    // both ports as it does, so both are seen high by the 7th edge after the rise.
+    if (since_rise <= 6) begin
       disp_up_seen |= disp_ready;
       ld_up_seen |= ld_ready;
-      if (since_rise == 9 && checking && !(disp_up_seen && ld_up_seen))
-        bench::fail($sformatf("ports still closed 9 cycles after reset: disp_ready seen %b ld_ready seen %b", disp_up_seen,
+      if (since_rise == 6 && checking && !(disp_up_seen && ld_up_seen))
+        bench::fail($sformatf("ports still closed 6 cycles after reset: disp_ready seen %b ld_ready seen %b", disp_up_seen,
                        ld_up_seen));
     end
 

@@ -144,9 +144,9 @@ package mxu_tb_pkg;
   bit [2:0]    ring_txn;
 
   // RESETS
-  localparam real RING_RST_MIN_NS = 40.0;
   bit          rst_level;          // port levels
   bit          ring_rst_level;
+  bit          ring_rst_met;       // ring_rst_n low for its minimum since it last fell
 
   // The clk reset as the bench sees it, with drivers quiet and expectations
   // flushed.
@@ -733,8 +733,10 @@ package mxu_tb_pkg;
       #(period_ns * real'(below(1000)) / 1000.0);
       fell = $realtime;
       rst_level = 0;
-      if (with_ring)
+      if (with_ring) begin
         ring_rst_level = 0;
+        watch_ring_rst(fell);
+      end
       clk_reset = 1;
       dispatch_hold = 1;
       wait_cycles(8);
@@ -742,9 +744,12 @@ package mxu_tb_pkg;
       dispatch_hold = 0;
     endtask
 
+    // Both resets together rise once both minimums are met.
     static task leave_rst(input bit with_ring, input realtime fell, input real low_ns);
       if ($realtime - fell < low_ns)
         #(low_ns - ($realtime - fell));
+      if (with_ring)
+        wait (ring_rst_met);
       rst_level = 1;
       if (with_ring)
         ring_rst_level = 1;
@@ -758,11 +763,44 @@ package mxu_tb_pkg;
       leave_rst(with_ring, fell, low_ns);
     endtask
 
-    static task pulse_ring_rst(input real low_ns);
-      #(10.0 * real'(below(1000)) / 1000.0);
+    // ring_rst_n at its minimum length, falling at a random point between
+    // two ring_clk edges
+    static task pulse_ring_rst();
+      realtime fell;
+      #(10.0 * real'(1 + below(999)) / 1000.0);
+      fell = $realtime;
       ring_rst_level = 0;
-      #(low_ns);
+      watch_ring_rst(fell);
+      wait (ring_rst_met);
       ring_rst_level = 1;
+    endtask
+
+    // The ring_rst_n minimum is met once 4 ring_clk edges have seen the port
+    // low and 4 clk edges have followed the last of them. An edge at the
+    // same time as the fall, or as that last ring_clk edge, is not counted,
+    // because the order of events within one time step is free.
+    static task watch_ring_rst(input realtime fell);
+      ring_rst_met = 0;
+      fork
+        begin
+          realtime fourth;
+          int      edges;
+          edges = 0;
+          while (edges < 4) begin
+            @(ring_tick);
+            if ($realtime > fell)
+              edges++;
+          end
+          fourth = $realtime;
+          edges = 0;
+          while (edges < 4) begin
+            @(clk_tick);
+            if ($realtime > fourth)
+              edges++;
+          end
+          ring_rst_met = 1;
+        end
+      join_none
     endtask
 
     // minimum lengths

@@ -77,7 +77,7 @@ module mxu_tb_resets;
     slot.packet = ring_packet(RING_READ, 6'd0, ring_txn, REG_ID, 32'(bench::rand32()));
     ring_tx.push_back(slot);
     bench::wait_ring_cycles(delay);
-    bench::pulse_ring_rst(RING_RST_MIN_NS);
+    bench::pulse_ring_rst();
     ring_replies.delete();
     for (int i = 0; i < 6; i++) begin
       ring_txn++;

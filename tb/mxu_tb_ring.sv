@@ -32,16 +32,25 @@ module mxu_tb_ring
   longint    pending_at;
   bit        pending_reset;        // rst_n acted during the access
   bit [47:0] maybe [$];            // requests that may have been taken as the node left reset
-  int        busy_grace;           // cycles after an answer in which busy is allowed
+
+  // BUSY WINDOW
+  // The node may answer busy for up to 6 cycles after an answer and after
+  // it leaves reset, which is at most 5 cycles after ring_rst_n rises.
+  localparam int BUSY_AFTER = 6;
+  localparam int WAKE_AFTER = 5;
+  longint    busy_until;           // last ring cycle of the window after an answer
 
   // TIMING AT 900 AND 100 MHZ
-  // An answer leaves in the first empty slot from 3 cycles after its
-  // request's slot, and the node takes a request again 6 cycles after it
-  // took the last one. The bench applies this only at those clock rates.
+  // An answer is ready 3 or 4 cycles after its request's slot, because each
+  // synchronizer may take a change one edge late, and leaves in the first
+  // empty slot from then on. After an answer at 3 cycles the node takes no
+  // request until 6 cycles after it took the last one. The bench applies
+  // this only at those clock rates.
   localparam int ANSWER_AFTER = 3;
+  localparam int ANSWER_BY    = 4;
   localparam int NEXT_AFTER   = 6;
-  bit        idle_known;           // the last answer left on time
-  longint    idle_at;              // first slot the node must take
+  bit        idle_known;           // the last answer left at 3 cycles
+  longint    idle_at;              // first slot the node may take
 
   initial begin
     ring_in_valid = 0;
@@ -53,7 +62,7 @@ module mxu_tb_ring
     clk_low_edges = 0;
     clk_since_rise = 100;
     pending = 0;
-    busy_grace = 0;
+    busy_until = -1;
     idle_known = 0;
   end
 
@@ -95,12 +104,14 @@ module mxu_tb_ring
   function automatic void check_slot(input bit out_valid, input bit [47:0] out_packet);
     bit node_in_reset;
     bit node_waking;
+    bit node_settling;
     bit clk_reset_sure;
     bit clk_reset_maybe;
     bit exact;
     bit strict;
     node_in_reset = ring_low_edges >= 3;
-    node_waking = ring_low_edges > 0 || ring_since_rise <= 5;
+    node_waking = ring_low_edges > 0 || ring_since_rise <= WAKE_AFTER;
+    node_settling = node_waking || ring_since_rise <= WAKE_AFTER + BUSY_AFTER;
     clk_reset_sure = clk_low_edges >= 5;
     clk_reset_maybe = clk_low_edges > 0 || clk_since_rise <= 6;
     exact = period_ns > 1.1 && period_ns < 1.122;
@@ -138,7 +149,7 @@ module mxu_tb_ring
           maybe.delete();
         end
       end else if (out_packet == error_for(sent_packet, ERROR_BUSY)) begin
-        if (!(pending || busy_grace > 0 || maybe.size() > 0 || node_waking) || (strict && ring_cycle >= idle_at))
+        if (!(pending || ring_cycle <= busy_until || maybe.size() > 0 || node_settling))
           bench::fail($sformatf("busy answer to %012h with the node idle", sent_packet));
         if (clk_reset_sure)
           bench::fail($sformatf("busy answer to %012h while clk is in reset, where code 1 wins", sent_packet));
@@ -160,7 +171,7 @@ module mxu_tb_ring
         idle_known = ring_cycle - pending_at == ANSWER_AFTER && !pending_reset && !clk_reset_maybe;
         idle_at = pending_at + NEXT_AFTER;
         pending = 0;
-        busy_grace = 5;
+        busy_until = ring_cycle + BUSY_AFTER;
         reply(out_packet);
       end else begin
         bit found;
@@ -170,13 +181,13 @@ module mxu_tb_ring
             found = 1;
             idle_known = 0;
             maybe.delete();
-            busy_grace = 5;
+            busy_until = ring_cycle + BUSY_AFTER;
             reply(out_packet);
           end
         if (!found)
           bench::fail($sformatf("unexpected packet %012h in an empty slot", out_packet));
       end
-    end else if (exact && pending && !pending_reset && !clk_reset_maybe && ring_cycle - pending_at >= ANSWER_AFTER) begin
+    end else if (exact && pending && !pending_reset && !clk_reset_maybe && ring_cycle - pending_at >= ANSWER_BY) begin
       bench::fail($sformatf("answer to %012h missed the empty slot %0d cycles after the request", pending_packet,
                             ring_cycle - pending_at));
     end
@@ -194,8 +205,6 @@ module mxu_tb_ring
       ring_reset_acted = 1;
     if (checking && ring_reset_acted)
       check_slot(ring_out_valid, ring_out_data);
-    if (busy_grace > 0)
-      busy_grace--;
     sent_valid = ring_in_valid;
     sent_packet = ring_in_data;
 

@@ -124,10 +124,13 @@ Open and noticed, none of which a sign-off check or own check fails on:
 - A misaligned load whose lines come out of line order reaches a chained
   single-step operation's completion up to 29 edges after its last line
   (interface, Performance, where the bound's conditions are stated).
-- The bench's monitor allows 9 cycles for `disp_ready` and `ld_ready` to
-  rise after reset, where the interface now gives 6; its ring checker
-  fails an access not answered within 12 `ring_clk` cycles even when no
-  empty slot passes, which the bench's ring never does.
+- The bench cannot tell a `clk` reset path one stage longer from a late
+  synchronizer, since the interface's 6 cycles include that case and
+  simulation is never late: it passes with one added stage and fails with
+  two (run ring-reset-1). Its ring checker takes the node to be in reset
+  from the 3rd `ring_clk` edge of a pulse, one edge before the interface's
+  4th, and fails an access not answered within 12 `ring_clk` cycles even
+  when no empty slot passes, which the bench's ring never does.
 - The ring reset proofs (`make check-ring-reset`) cover `ring_rst_n`
   alone, with the `clk` domain out of reset. `rst_n`, both resets together
   and the error code 1 answers are checked by the bench only. The proofs
