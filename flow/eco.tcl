@@ -301,7 +301,10 @@ proc eco_gate_registers {gate} {
       set inst [$iterm getInst]
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend todo [$output getNet]
+        # The tree's dummy loads drive no net.
+        if {[$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
       } else {
         lappend registers $inst
       }
