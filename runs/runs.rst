@@ -489,3 +489,13 @@ views, so those figures are estimates.
      - clean at both levels, both revisions; ECO route clean at its third attempt after two DRT-1231 stops
      - top cells 7,458.7 um2; 334 and 16 ECO cells; 40 registers swapped in the final stage
      - :doc:`release-5`
+   * - ring-reset-1 (ring node proofs across ring resets, and the bench on broken copies)
+     - c21a852, bench at 01a58f8
+     - proof, not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - :doc:`ring-reset-1`
