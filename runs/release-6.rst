@@ -1,0 +1,117 @@
+Run release-6
+=============
+
+Both levels of both revisions built from an empty build folder on a new
+machine, with ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` in
+a clone, and signed off at commit 7fa961c.
+
+How it ran
+----------
+
+Three invocations of the same command, in one clone and one build folder:
+
+* Dec 29, 14:40, at dc1184e: the whole build from synthesis. Both lanes
+  were built and signed off with their release bars, and the top was
+  built to its ECO stage, whose second round stopped (below).
+* 18:55, at 7fa961c, which mends the ECO stage: the lane's ECO stage ran
+  again, since ``flow/eco.tcl`` is one of its inputs, and wrote the same
+  database (sha1 c918547b, as at 14:40). Its final report wrote the
+  lane's views again with the same content (the sha256 that the top's
+  synthesis stamp holds) but new dates, and ORFS's own rules, which
+  compare dates, started the top again from synthesis. That was stopped
+  after 15 minutes, in placement.
+* 19:16, at 7fa961c: the dates of the top's results were set back into
+  stage order by hand, after each stage that had run again was found to
+  have written the database that it wrote at 14:40 (the ORFS log's sha1,
+  table below). The top then began at its ECO stage on the 14:40 detailed
+  route, and the lanes' sign-off and release bars ran again at this
+  commit.
+
+===================  ==================  ==================
+top stage            14:40               18:55
+===================  ==================  ==================
+1_synth              54976f6b            54976f6b
+2_1_floorplan        8a808ec8            8a808ec8
+2_4_floorplan_pdn    3a9c88a1            3a9c88a1
+3_3_place_gp         f9fcd970            f9fcd970
+3_4_place_resized    706e782c            706e782c
+===================  ==================  ==================
+
+The lanes' layouts are not those of release-5. The same sources gave
+setup +5.2 ps and hold +0.7 ps against release-5's +4.5 and +1.4, and a
+wire length of 206,406 um against 206,246.
+
+The sign-off command found no lock folder beside the clone at 14:40, so
+the lanes' first sign-off left that check out (27 passed). The lock was
+compared in every run from 19:16 on.
+
+Top build
+---------
+
+At 14:40 the top's stages took: tree stage 33 min, global route 14 min
+(no overflow, 631,416 um), detailed route 1 h 48 min at 15 threads, clean
+after eight passes (23,770, 6,240, 4,766, 268, 14, 1, 1, 0).
+
+The ECO stage's first round::
+
+  eco: before, worst setup -23.7 ps, worst hold -1.3 ps
+  eco: 89 setup swaps kept of 89
+  eco: 20 slew swaps
+  eco: 5 nets split
+  eco: 268 hold swaps
+  eco: after, worst setup -2.2 ps, worst hold -1.3 ps
+  eco: 132 hold buffers
+  eco: route ends with 0 violations
+  eco: 141 new cells placed and 287 nets routed again
+
+Its second round stopped at once::
+
+  eco: round 2
+  eco: before, worst setup -5.7 ps, worst hold 1.7 ps
+  Error: fillcell.tcl, 16 invalid command name "NULL"
+
+Several of the aligner's clock gate copies still had enables short of the
+setup margin, with no chain buffer to move, so for the first time the
+round looked for a buffer ahead of a gate's clock pin and walked the
+registers below each gate. That walk followed every buffer and inverter
+below the gate to its output net, and the tree builder's dummy loads
+(``clkload*``, 710 in this top) drive none. Commit 7fa961c skips them.
+
+At 19:16 the top's ECO stage took 20 min for its first round and its
+second round then ran::
+
+  eco: gate u_load_path/u_aligner/u_align_gate/u_cell_23: eco_gate_r2_115561 ahead, enable 2.3 to 20.2 ps, 33 registers below keep their margins
+  eco: gate u_load_path/u_port_gate/u_cell_10: eco_gate_r2_215562 ahead, enable 0.9 to 18.1 ps, 2 registers below keep their margins
+  eco: 52 setup swaps kept of 52
+  eco: 71 hold swaps
+  eco: after, worst setup -1.3 ps, worst hold 1.7 ps
+  eco: 27 hold buffers
+  eco: route ends with 0 violations
+  eco: 29 new cells placed and 58 nets routed again
+
+Five more gates were offered a buffer ahead and had it taken out again,
+since a register below would have lost its margin. Both routes were clean
+at the first attempt, with no DRT-1231 stop. The final stage's hold swaps
+found all 40 registers of their list with the expected cell::
+
+  flat hold: 40 registers from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+
+The top's build took 3,585 s from the ECO stage on.
+
+Lanes
+-----
+
+The same figures in every run, at dc1184e and at 7fa961c:
+
+=========================  ==========  =========================================
+step, at 7fa961c           time        result
+=========================  ==========  =========================================
+lane sign-off              979 s       SIGNOFF PASS ``mxu_lane-base``, 28
+                                       passed, setup +5.2 ps, hold +0.7 ps
+its release bars           1,346 s     SIGNOFF PASS, 29 passed
+second revision's lane     2,274 s     PASS (built again, its base lane's
+                                       database having a new date)
+its sign-off               976 s       SIGNOFF PASS ``mxu_lane-eco``, 29
+                                       passed, +5.2 / +0.6 ps, 20 cells added
+                                       or moved
+=========================  ==========  =========================================
