@@ -115,3 +115,75 @@ its sign-off               976 s       SIGNOFF PASS ``mxu_lane-eco``, 29
                                        passed, +5.2 / +0.6 ps, 20 cells added
                                        or moved
 =========================  ==========  =========================================
+
+Top
+---
+
+=========================  ==========  =========================================
+step, at 7fa961c           time        result
+=========================  ==========  =========================================
+top ECO stage and final    3,585 s     PASS, both routes clean
+report, from 19:16
+second revision's top      21 s        PASS (the GDS merged again)
+merged again
+top sign-off               about 40    SIGNOFF FAIL ``mxu_top-base``, 28
+                           min         passed, slack failed
+=========================  ==========  =========================================
+
+The sign-off's slack check::
+
+  fail setup/func/SS: -0.00673 ns (at least 0), u_load_path/u_aligner/align_offset[4]$_DFF_P_/QN to u_load_path/u_aligner/dist_data[240]$_DFF_P_/D; 3 of 19105 endpoints miss, by 0.01577 ns in all
+
+The other two endpoints are the register block's counters
+``counter[3][9]`` and ``counter[3][14]`` from the input ``st_ready`` (-6.3
+and -2.8 ps). Hold reads +3.4 ps at FF. The ECO stage's second round had
+ended at -1.3 ps of setup in its own view, so its two rounds left these
+paths short, and the final stage's hold swaps took ``dist_data[240]`` to
+the R flavor, whose setup time in the report is 50.7 ps against about
+21 ps at the L registers beside it. The list was made from release-5's
+flat timing and does not fit this layout.
+
+Everything else passed, among it DRC, LVS, equivalence, crossings, the
+gate-level runs, the clocks (port skew 26.8 ps at SS, slew 22.8 ps at
+TT), a drop of 1.43% on VDD (10.0 mV) and 1.37% on VSS, and 157.9 mW at
+the workload on 7,448.4 um2 of cells.
+
+Own checks
+----------
+
+=========================  ================================  ================================
+check                      base                              second revision
+=========================  ================================  ================================
+scan shift                 PASS: lane 4 chains of 805 to     PASS
+                           806 flops, top 28 chains of 68
+                           to 806
+four-state reset           PASS, 53 control output bits      PASS
+flat timing                FAIL: setup -12.1 ps (slow        FAIL: setup -11.7 ps, hold
+                           func), hold +3.4 ps (fast func)   +3.4 ps
+clock tree                 PASS: ``clk`` insertion 472.1     see the log
+                           ps, skew 73.2 ps; ``ring_clk``
+                           87.8 ps, 3.0 ps
+clock-path slew            PASS (no SDC sets a clock-path
+                           limit)
+SLVT share                 PASS: 29.0% in all, lane 31.1%,
+                           top 24.5%
+utilisation                PASS: lane 51.5%, top 33.4%;
+                           lane placed share 58.1%
+idle power                 PASS: 10.4% (6.983 of
+                           66.979 mW)
+lane clock watch           PASS, 0 runs failed
+=========================  ================================  ================================
+
+Flat timing's worst paths at SS are the same three, read worse: ``st_ready``
+to ``counter[3][9]`` at -12.1 ps, to ``counter[3][14]`` at -8.5 ps, and
+``align_offset[4]`` to ``dist_data[240]`` at -6.7 ps. Flat timing counts
+the port budgets from the mean arrival of all registers, lanes included,
+which is why the port paths read worse there than at the top.
+
+Next
+----
+
+The top needs its ECO stage to close these paths, and the final stage's
+hold swaps chosen from this layout's own timing, where they keep each
+register's setup. Neither was tried in this session. The fix of the ECO
+stage (7fa961c) is the only flow change in the run.

@@ -499,3 +499,13 @@ views, so those figures are estimates.
      - not a layout run
      - not a layout run
      - :doc:`ring-reset-1`
+   * - release-6 (make signoff from an empty build folder on a new machine; lanes signed off, top fails setup)
+     - 7fa961c (first invocation at dc1184e up to the top's ECO stage)
+     - all four built to GDS; lanes of both revisions signed off with their release bars; top SIGNOFF FAIL on slack alone
+     - lane +5.2; top -6.7
+     - top -15.8 (3 endpoints)
+     - lane +0.7; top +3.4; flat setup -12.1, hold +3.4
+     - 0
+     - clean at both levels; ECO routes clean at the first attempt
+     - top cells 7,448.4 um2; 141 and 29 ECO cells; 40 registers swapped in the final stage
+     - :doc:`release-6`

@@ -18,59 +18,66 @@ swaps, which move no wire.
 
 ## Status
 
-The load path was repaired at commit 2af5c19 (plan, RTL freeze; design
-review R36 to R38). Run release-5 (`runs/release-5.rst`) signs off all four
-configurations with that repair: SIGNOFF PASS for `mxu_lane-base` (28
-passed), `mxu_lane-eco` (29), `mxu_top-base` (29) and `mxu_top-eco`
-(30), and the release bars pass on all four (29, 30, 30, 31). Every
-own check passes on both revisions. The figures in the table and in
-`runs/signoff.csv` are release-5's.
+Not signed off. Run release-6 (`runs/release-6.rst`) built both levels
+of both revisions from an empty build folder with `make signoff` and ran
+the sign-off command at commit 7fa961c:
 
-Release-5 is not one clean `make signoff`. Its lanes are release-4's
-layouts (built at commit 9062720, whose lane sources are those of the
-repair), signed off again at commit 21d6faf. Its top is release-4's detailed route taken through the ECO
-stage of commit e8f27ab, whose route now recovers from a pin without an
-access point, and through the final-stage hold swaps of commit c96b47d,
-which flat timing needed; the tops were signed off at c96b47d. The
-commits between change only the Murphi model, its document and the top's
-final stage. The run record says how each part was made.
+- The lanes of both revisions are signed off: SIGNOFF PASS for
+  `mxu_lane-base` (28 passed) and `mxu_lane-eco` (29), and their release
+  bars pass (29 and 30).
+- `mxu_top-base` fails its slack check alone (28 passed): setup -6.7 ps
+  at SS on 3 endpoints. Flat timing reads setup -12.1 ps. Both misses
+  stand in `signoff/pending`. The second revision's top shares the base
+  top's layout and was not signed off either (run record).
+
+The misses come from the end of the top's flow. The ECO stage's two rounds
+ended at -1.3 ps in its own view, on paths from `st_ready` to the register
+block's counters. The final stage's fixed list of hold swaps, made from
+release-5's flat timing, then took `dist_data[240]` to the slower flavor,
+whose larger setup time leaves the path from `align_offset[4]` at -6.7 ps.
+
+Release-5 signed off all four configurations on layouts that the previous
+machine held, and they were lost with it. The same sources now give
+different lanes (setup +5.2 against +4.5 ps, hold +0.7 against +1.4 ps),
+and so a different top. The figures below are release-6's, from the
+sign-off runs at 7fa961c, except where a row names another run.
 
 | target | limit | base | second revision | source |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
 | lane release bars | nothing open | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
-| top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (frozen: no change to the base top's netlist, placement, tree, pins or outline) | `signoff run --record` |
-| top release bars | nothing open | PASS, 30 passed | PASS, 31 passed | `signoff run --release` |
-| lane setup / hold | 0 ps, SS / FF, both modes | +4.5 ps / +1.4 ps | +2.9 ps / +1.4 ps | sign-off |
-| top setup / hold | 0 ps, SS / FF, both modes | +6.4 ps / +6.4 ps | +6.4 ps / +6.4 ps | sign-off |
-| flat timing through the hierarchy | 0 ps | setup +0.4 ps at SS, hold +5.6 ps at FF (-0.4 ps before the final-stage swaps) | setup +1.4 ps at SS, hold +5.6 ps at FF | `make check-flat-timing` |
-| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 462.1 ps, 68.5 ps | 462.1 ps, 68.5 ps | `make check-clock-tree` |
-| lane clock tree | 250 ps insertion, 40 ps skew (plan); port skew 55.6 ps | mean latency 249.9 ps, skew 34.7 ps; port skew 19.5 ps | 250.0 ps, 35.7 ps; 20.4 ps | sign-off |
-| top clock, port skew | port skew 55.6 ps | mean latency 390.4 ps, skew 34.9 ps; port skew 15.0 ps | 390.4 ps, 34.9 ps; 15.0 ps | sign-off |
-| clock pin slew | 60 ps at TT | lane 36.5 ps, top 21.6 ps | lane 36.5 ps, top 21.6 ps | sign-off |
-| DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | clean at both levels | sign-off |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23%; top 1.43% on VDD, 1.37% on VSS | sign-off |
-| idle-to-full standard-cell power | at most 15% | 9.9% (6.606 of 66.511 mW) | 9.9% (6.606 of 66.441 mW) | `make check-idle-power` |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains, the new flip-flops in them), pass (53 bits) | `make check-scan check-reset-x` |
-| SLVT share, all / lane / top | at most 35% | 28.9% / 31.1% / 24.1% | 28.9% / 31.1% / 24.1% | `make check-slvt` |
-| lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | 58.1% placed, 51.6% of the core | `make check-utilisation` |
-| power at the workload | none | lane 32.69 mW, top 157.5 mW with four lanes | lane 32.70 mW, top 157.5 mW | sign-off |
-| second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved (8 removed, 397 nets routed again) | sign-off |
+| top sign-off | SIGNOFF PASS | FAIL, 28 passed, slack failed | not signed off (run record) | `signoff run --record` |
+| lane setup / hold | 0 ps, SS / FF, both modes | +5.2 ps / +0.7 ps | +5.2 ps / +0.6 ps | sign-off |
+| top setup / hold | 0 ps, SS / FF, both modes | -6.7 ps (3 endpoints, 15.8 ps in all) / +3.4 ps | the base top's layout | sign-off |
+| flat timing through the hierarchy | 0 ps | setup -12.1 ps at SS, hold +3.4 ps at FF | not run | `make check-flat-timing` |
+| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 472.1 ps, 73.2 ps | not run | `make check-clock-tree` |
+| port skew | 55.6 ps | lane 29.7 ps, top 26.8 ps | lane 29.7 ps | sign-off |
+| clock pin slew | 60 ps at TT | lane 47.4 ps, top 22.8 ps | lane 47.4 ps | sign-off |
+| DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | lane clean | sign-off |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23% | sign-off |
+| idle-to-full standard-cell power | at most 15% | 10.4% (6.983 of 66.979 mW) | not read | `make check-idle-power` |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains) | `make check-scan check-reset-x` |
+| SLVT share, all / lane / top | at most 35% | 29.0% / 31.1% / 24.5% | not read | `make check-slvt` |
+| lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | | `make check-utilisation` |
+| power at the workload | none | lane 32.69 mW, top 157.9 mW with four lanes | lane 32.70 mW | sign-off |
+| second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved | sign-off |
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
 | load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.236 / 3 in directed contests | `make check-lane-watch` at commit 701ecb8 |
-| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.7%, without exclusions | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 16 of 20 | sign-off |
-| cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 42,824 synthesized (144,260 in all); 27,689 and 51,670 placed | lane 25,192 synthesized, 27,701 placed | sign-off, `make check-slvt` |
+| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9% without exclusions | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20 | sign-off |
+| cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 42,824 synthesized (144,260 in all); 27,647 and 51,499 placed | lane 25,192 synthesized | sign-off, `make check-slvt` |
 
-Open and noticed, none of which a sign-off check or own check fails on:
+Also open and noticed:
 
-- The build takes longer than a working session leaves after its first
-  hour: release-3 ran 6 h 25 min 39 s, so a release run has to start at a
-  session's start and be the only large job on the machine. Release-4's
-  top route took 2 h 9 min and release-5's ECO stage 57 min. The stage
-  stamps hold each input's path, so a clone placed elsewhere with `build`
-  linked to the same folder builds every stage again.
+- The build takes most of a working session: release-6's first
+  invocation reached the top's ECO stage after about 4 h (lane 58 min,
+  top detailed route 1 h 48 min), and its ECO stage and final report took
+  about an hour more. The stage stamps hold each input's path, so a clone
+  placed elsewhere with `build` linked to the same folder builds every
+  stage again. ORFS's own rules compare dates, so a lane whose views are
+  written again with the same content still starts the top again from
+  synthesis (run release-6).
 - The ECO stage's own view after its splits, before their route, reads
   timing wrongly: -640.7 ps in release-3's second round, against +6.3 ps
   at sign-off after the route (the likely cause, not checked, is the split
@@ -85,24 +92,21 @@ Open and noticed, none of which a sign-off check or own check fails on:
   1 um wide across a boundary of the first pass's route boxes), not
   proven by a run.
 - The ECO stage keeps 6 ps of hold at a lane's input pins in the top's
-  own view, and flat timing read 40 load data paths into lane 1 under
-  that, the worst at -0.4 ps. The final stage takes their 40 launching
-  registers to a slower flavor from a fixed list
-  (`flow/mxu_top/flat_hold.tcl`), made from release-5's flat timing. The
-  list fits this netlist only: the script stops when a register is
-  missing or has another cell, and a new layout needs the list made again
-  from its own flat timing. The ECO stage does not read flat timing.
+  own view, and in release-5 flat timing read 40 load data paths into
+  lane 1 under that, the worst at -0.4 ps. The final stage takes their 40
+  launching registers to a slower flavor from a fixed list
+  (`flow/mxu_top/flat_hold.tcl`), made from release-5's flat timing. On
+  release-6's new layout the same list cost `dist_data[240]` its setup
+  (above). The swaps have to be chosen from each layout's own timing, and
+  the ECO stage does not read flat timing.
 - The ECO stage keeps 20 ps of hold on paths from input ports, which put
   268 of its 305 first-round hold buffers in release-5 on the load path's
   port register (`port_data`, 11.8 to 20 ps before). Whether flat timing
   needs that much there was not measured again.
 - The skew through the hierarchy grew from 60.2 ps (release-3) to 68.5
-  ps at SS in release-5, with lanes 0 and 1 about 16 ps later than lanes
-  2 and 3. The cause was not looked into.
-- Release-5 was not one clean build at one commit: the lanes were signed
-  off at commit 21d6faf on release-4's layouts, the tops at c96b47d on
-  release-4's detailed route (run record). A clean `make signoff` of the
-  present sources was not run.
+  ps at SS in release-5 and 73.2 ps in release-6, with lanes 0 and 1
+  about 16 ps later than lanes 2 and 3 in release-5. The cause was not
+  looked into.
 - The router's independence of its thread count was shown on the lane's
   route only (run drt-threads-1). Release-3's top route ran at the same
   count as trial tree-across-3 and repeated its violation counts.
@@ -138,7 +142,7 @@ Open and noticed, none of which a sign-off check or own check fails on:
   late, and model no longer metastable state.
 - Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
   the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
-  of 30 (2 of 20) and the top 1 of 30 (4 of 20).
+  of 30 (2 of 20), and the top missed 1 of 30 (4 of 20) in release-5.
 
 ### How it got here
 
