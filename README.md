@@ -10,11 +10,10 @@ a load return buffer in two SRAMs, the B-operand broadcast and a register ring
 node in its own clock domain. The lane partition `mxu_lane` is hardened once
 and placed four times around the top's spine.
 
-![Routed top with its four lanes, run release-5](runs/pictures/mxu_top_release5.png)
+![Routed top with its four lanes, run release-6](runs/pictures/mxu_top_release6.png)
 
 The picture is written by `make top-picture REPORT_STAGE=6_final`
-(`scripts/picture.py`) from release-5's routed top, before its final-stage
-swaps, which move no wire.
+(`scripts/picture.py`) from release-6's routed top.
 
 ## Status
 
