@@ -128,7 +128,13 @@ second revision's top      21 s        PASS (the GDS merged again)
 merged again
 top sign-off               about 40    SIGNOFF FAIL ``mxu_top-base``, 28
                            min         passed, slack failed
+second revision's top      about 35    SIGNOFF FAIL ``mxu_top-eco``, 29
+sign-off                   min         passed, slack failed the same way;
+                                       frozen passed
 =========================  ==========  =========================================
+
+The release bars of both tops were still running when this record was
+written, and cannot pass while the slack check fails.
 
 The sign-off's slack check::
 
@@ -154,24 +160,24 @@ Own checks
 =========================  ================================  ================================
 check                      base                              second revision
 =========================  ================================  ================================
-scan shift                 PASS: lane 4 chains of 805 to     PASS
-                           806 flops, top 28 chains of 68
+scan shift                 PASS: lane 4 chains of 805 to     PASS: lane 4 chains of 806 to
+                           806 flops, top 28 chains of 68    807, top 28 chains of 68 to 807
                            to 806
-four-state reset           PASS, 53 control output bits      PASS
+four-state reset           PASS, 53 control output bits      PASS, 53 bits
 flat timing                FAIL: setup -12.1 ps (slow        FAIL: setup -11.7 ps, hold
                            func), hold +3.4 ps (fast func)   +3.4 ps
-clock tree                 PASS: ``clk`` insertion 472.1     see the log
-                           ps, skew 73.2 ps; ``ring_clk``
+clock tree                 PASS: ``clk`` insertion 472.1     PASS: 472.0 ps, 72.8 ps; the
+                           ps, skew 73.2 ps; ``ring_clk``    same ``ring_clk`` figures
                            87.8 ps, 3.0 ps
-clock-path slew            PASS (no SDC sets a clock-path
+clock-path slew            PASS (no SDC sets a clock-path    PASS
                            limit)
-SLVT share                 PASS: 29.0% in all, lane 31.1%,
+SLVT share                 PASS: 29.0% in all, lane 31.1%,   PASS: the same figures
                            top 24.5%
-utilisation                PASS: lane 51.5%, top 33.4%;
+utilisation                PASS: lane 51.5%, top 33.4%;      PASS: the same figures
                            lane placed share 58.1%
-idle power                 PASS: 10.4% (6.983 of
-                           66.979 mW)
-lane clock watch           PASS, 0 runs failed
+idle power                 PASS: 10.4% (6.983 of             PASS: 10.4% (6.984 of
+                           66.979 mW)                        66.907 mW)
+lane clock watch           PASS, 0 runs failed               PASS, 0 runs failed
 =========================  ================================  ================================
 
 Flat timing's worst paths at SS are the same three, read worse: ``st_ready``
@@ -179,6 +185,9 @@ to ``counter[3][9]`` at -12.1 ps, to ``counter[3][14]`` at -8.5 ps, and
 ``align_offset[4]`` to ``dist_data[240]`` at -6.7 ps. Flat timing counts
 the port budgets from the mean arrival of all registers, lanes included,
 which is why the port paths read worse there than at the top.
+
+The integration notes' clock figures by group (Port timing reference) are
+still release-5's. ``make views`` was not run on this build.
 
 Next
 ----

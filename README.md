@@ -26,8 +26,8 @@ the sign-off command at commit 7fa961c:
   bars pass (29 and 30).
 - `mxu_top-base` fails its slack check alone (28 passed): setup -6.7 ps
   at SS on 3 endpoints. Flat timing reads setup -12.1 ps. Both misses
-  stand in `signoff/pending`. The second revision's top shares the base
-  top's layout and was not signed off either (run record).
+  stand in `signoff/pending`. `mxu_top-eco` fails the same check alone
+  (29 passed, frozen among them), since it keeps the base top's layout.
 
 The misses come from the end of the top's flow. The ECO stage's two rounds
 ended at -1.3 ps in its own view, on paths from `st_ready` to the register
@@ -45,26 +45,26 @@ sign-off runs at 7fa961c, except where a row names another run.
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
 | lane release bars | nothing open | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
-| top sign-off | SIGNOFF PASS | FAIL, 28 passed, slack failed | not signed off (run record) | `signoff run --record` |
+| top sign-off | SIGNOFF PASS | FAIL, 28 passed, slack failed | FAIL, 29 passed, slack failed (frozen: no change to the base top) | `signoff run --record` |
 | lane setup / hold | 0 ps, SS / FF, both modes | +5.2 ps / +0.7 ps | +5.2 ps / +0.6 ps | sign-off |
 | top setup / hold | 0 ps, SS / FF, both modes | -6.7 ps (3 endpoints, 15.8 ps in all) / +3.4 ps | the base top's layout | sign-off |
-| flat timing through the hierarchy | 0 ps | setup -12.1 ps at SS, hold +3.4 ps at FF | not run | `make check-flat-timing` |
-| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 472.1 ps, 73.2 ps | not run | `make check-clock-tree` |
-| port skew | 55.6 ps | lane 29.7 ps, top 26.8 ps | lane 29.7 ps | sign-off |
-| clock pin slew | 60 ps at TT | lane 47.4 ps, top 22.8 ps | lane 47.4 ps | sign-off |
-| DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | lane clean | sign-off |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23% | sign-off |
-| idle-to-full standard-cell power | at most 15% | 10.4% (6.983 of 66.979 mW) | not read | `make check-idle-power` |
-| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains) | `make check-scan check-reset-x` |
-| SLVT share, all / lane / top | at most 35% | 29.0% / 31.1% / 24.5% | not read | `make check-slvt` |
+| flat timing through the hierarchy | 0 ps | setup -12.1 ps at SS, hold +3.4 ps at FF | setup -11.7 ps, hold +3.4 ps | `make check-flat-timing` |
+| clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | 472.1 ps, 73.2 ps | 472.0 ps, 72.8 ps | `make check-clock-tree` |
+| port skew | 55.6 ps | lane 29.7 ps, top 26.8 ps | lane 29.7 ps, top 26.8 ps | sign-off |
+| clock pin slew | 60 ps at TT | lane 47.4 ps, top 22.8 ps | lane 47.4 ps, top 22.8 ps | sign-off |
+| DRC, LVS, equivalence, crossings, gate-level runs | clean | clean at both levels (antennas N/A: the kit has no antenna rules) | clean at both levels | sign-off |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.23% on VDD and VSS, top 1.43% on VDD (10.0 mV) and 1.37% on VSS; conservative, since each bank counts its Liberty power plus 3 mW | lane 0.23%; top 1.43% on VDD, 1.37% on VSS | sign-off |
+| idle-to-full standard-cell power | at most 15% | 10.4% (6.983 of 66.979 mW) | 10.4% (6.984 of 66.907 mW) | `make check-idle-power` |
+| scan shift, four-state reset | every chain, no unknown control output | pass (32 chains), pass (53 bits) | pass (32 chains, the new flip-flops in them), pass (53 bits) | `make check-scan check-reset-x` |
+| SLVT share, all / lane / top | at most 35% | 29.0% / 31.1% / 24.5% | 29.0% / 31.1% / 24.5% | `make check-slvt` |
 | lane placed share | planned start 52% | 58.1% placed, 51.5% of the core | | `make check-utilisation` |
-| power at the workload | none | lane 32.69 mW, top 157.9 mW with four lanes | lane 32.70 mW | sign-off |
+| power at the workload | none | lane 32.69 mW, top 157.9 mW with four lanes | lane 32.70 mW, top 158.0 mW | sign-off |
 | second revision: cells added and moved, lane | at most 300 | | 20 added, 0 moved | sign-off |
 | sustained MAC throughput with concurrent loads | at least 85% of peak | 100% | 100% | bench `test=workload` in sign-off |
 | chained load to matrix read | 7 cycles | 6 cycles in a directed test; port-level bound of 20 edges met | not measured apart; the chained read behind a withheld line (design review R15) gives the right data | bench `test=reorder`, `test=resets` in sign-off |
 | load latency, port register to bank write | approval by the core's architects | 1.000 / 1 cycle (mean / worst) | 1.000 / 1 in the workload; up to 1.236 / 3 in directed contests | `make check-lane-watch` at commit 701ecb8 |
-| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9% without exclusions | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20 | sign-off |
+| line and branch coverage | 90% | lane and top 100% / 100%, with the base's two reasoned exclusions | lane 99.2% / 98.9%, top 99.7% / 99.7%, without exclusions | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 28 of 30, 19 of 20; top 28 of 30, 19 of 20 | lane 27 of 30, 18 of 20; top 29 of 30, 16 of 20 | sign-off |
 | cells | 22,000 / 16,000 / 104,000 planned | lane 25,359 and top 42,824 synthesized (144,260 in all); 27,647 and 51,499 placed | lane 25,192 synthesized | sign-off, `make check-slvt` |
 
 Also open and noticed:
@@ -141,7 +141,7 @@ Also open and noticed:
   late, and model no longer metastable state.
 - Mutants: the lane's bench misses 2 of 30 (1 of 20 in control logic),
   the top's 2 of 30 (1 of 20); at the second revision the lane misses 3
-  of 30 (2 of 20), and the top missed 1 of 30 (4 of 20) in release-5.
+  of 30 (2 of 20) and the top 1 of 30 (4 of 20).
 
 ### How it got here
 
@@ -227,7 +227,7 @@ from the first one whose inputs changed in content.
 | `tests/` | test inputs and own checks; `tests/cases` holds generated cases with their generator |
 | `flow/` | ORFS configurations, SDC by mode, Tcl hooks for floorplan, pins, power grid and scan |
 | `scripts/` | floorplan generator, floorplan and scan target check, CI steps |
-| `signoff/` | sign-off configurations and the locked limits; a pending list (`signoff/pending`) holds any open item, and there is none |
+| `signoff/` | sign-off configurations and the locked limits; a pending list (`signoff/pending`) holds each open miss with its figure |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
