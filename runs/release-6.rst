@@ -133,8 +133,9 @@ sign-off                   min         passed, slack failed the same way;
                                        frozen passed
 =========================  ==========  =========================================
 
-The release bars of both tops were still running when this record was
-written, and cannot pass while the slack check fails.
+The release bars of the base top were stopped after 40 minutes, and those
+of the second revision's top were not run, since neither can pass while
+the slack check fails.
 
 The sign-off's slack check::
 
