@@ -150,6 +150,10 @@ the R flavor, whose setup time in the report is 50.7 ps against about
 21 ps at the L registers beside it. The list was made from release-5's
 flat timing and does not fit this layout.
 
+With the pending list of commit 6fa5ef2 or later, the slack check reads
+OPEN instead of FAIL (``signoff run signoff/mxu_top.toml --only slack`` on
+the same database: "open: slack").
+
 Everything else passed, among it DRC, LVS, equivalence, crossings, the
 gate-level runs, the clocks (port skew 26.8 ps at SS, slew 22.8 ps at
 TT), a drop of 1.43% on VDD (10.0 mV) and 1.37% on VSS, and 157.9 mW at
